@@ -78,7 +78,7 @@ Address        Name                  Access  Reset       Description
 0x02           IRQ                   R/W     0           read bit 0: irq; write bit 0 = 1: clear irq
 0x03           STATUS                R       0           bit 0 queue full seen, bit 1 clamp seen,
                                                          bit 2 input error seen (as last published)
-0x04           FLOW_SEQUENCE         R       0           flow tables published, modulo 65,536
+0x04           FLOW_SEQUENCE         R       0           flow tables completed by the core, as last published
 0x05           QUEUE_DROPS           R       0           as last published
 0x06           CLAMP_COUNT           R       0           as last published
 0x07           INPUT_ERRORS          R       0           as last published

@@ -277,7 +277,7 @@ Beat without ``ascan_first`` after beat     Accepted and discarded. Counted once
 511, or before any A-scan
 Offset above 768                            Taken as 768.
 First beat after a core reset               Beats are accepted and discarded until one has both
-                                            ``ascan_first`` and ``ascan_bscan_start``.
+                                            ``ascan_first`` and ``ascan_bscan_start``. Not counted.
 ==========================================  ============================================================
 
 Within an A-scan, ``ascan_ready`` stays high, so the lanes take two samples a
@@ -354,9 +354,10 @@ Line buffer word *w* holds the samples of depths 4\ *w* to 4\ *w* + 3 as
 In tile bank pair *P* (banks 2\ *P* and 2\ *P* + 1), tile column *i* lies in bank
 2\ *P* + (*i* mod 2) at word address 32 (*i* >> 1) + (depth >> 3), and depth
 *d* occupies bits 16 (*d* mod 8) to 16 (*d* mod 8) + 15. Tiles alternate between
-pair 0 and pair 1, across B-scan boundaries too. The last column of a full tile
-that is not its B-scan's last is written into both pairs, as column 15 of its
-own tile and column 0 of the next.
+pair 0 and pair 1, across B-scan boundaries too, and start again at pair 0 after
+a core reset. The last column of every full tile is written into both pairs, as
+column 15 of its own tile and column 0 of the next, whether or not a next tile
+follows.
 
 The cropper writes column *i* of a pair only when the pair's previous tile has
 been unwrapped and the readout has passed column *i* of it.
@@ -373,4 +374,6 @@ INPUT_ERRORS   A-scans ended early, and A-scans of stray beats discarded
 =============  ================================================================
 
 Each is a 16-bit saturating count since the last core reset, published with
-every flow table.
+every flow table. The core also counts the flow tables that it completes
+(``FLOW_SEQUENCE``, 16 bits, wrapping, cleared by a core reset) and publishes the
+count with each table, so a table dropped during a ring reset shows as a gap.

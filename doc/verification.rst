@@ -1,0 +1,58 @@
+Verification
+============
+
+The reference model (``model/doppler_model.py``) computes every output of the
+engine from its stimulus. ``model/make_cases.py`` writes each test case into
+``tests/cases/NAME/``, and the self-checking testbench (``tb/doppler_engine_tb.v``)
+plays the stimulus into the RTL or a netlist and compares every output beat and
+every flow table with the model's.
+
+Case files
+----------
+
+All files are hexadecimal text for ``$readmemh``, one word a line.
+
+``params.hex`` (32-bit words):
+
+=====  ====================================================================
+Word   Meaning
+=====  ====================================================================
+0      line period in core cycles from one A-scan's beat 0 to the next's
+       (0: each A-scan follows as soon as the engine accepts it)
+1      number of words in ascan.hex
+2      number of words in vel.hex
+3      number of flow tables in flow.hex
+4      number of words in ring.hex
+5      vel_ready: 0 always high, N from 1 to 15 high with probability N/16
+6      number of words in reset.hex
+7      number of B-scans in the stimulus
+=====  ====================================================================
+
+``ascan.hex`` (64-bit words), one beat each, presented in order:
+bits 47:0 ``ascan_data``, 48 ``ascan_first``, 58:49 ``ascan_offset``,
+59 ``ascan_bscan_start``, 60 ``ascan_bscan_end``. The bench presents a word with
+``ascan_first`` no earlier than the line period after the previous one.
+
+``ring.hex`` (64-bit words), one ring frame each, issued in order: bits 63:48 the
+number of the A-scan (counting words with ``ascan_first`` from 0) before whose
+beat 0 the frame is issued, bit 32 set when the response data must equal bits
+15:0, bits 31:16 the header word, bits 15:0 the data word.
+
+``vel.hex`` (48-bit words), one output beat each: bits 31:0 ``vel_phase``, 33:32
+``vel_mask``, 34 ``vel_first``, 35 ``vel_last``, 47:36 the B-scan number (counting
+``ascan_bscan_start`` words from 0).
+
+``flow.hex`` (32-bit words), 24 for each flow table: flow[0] to flow[15],
+FLOW_SEQUENCE, STATUS, QUEUE_DROPS, CLAMP_COUNT, INPUT_ERRORS, the B-scan number,
+and two zero words. After each ``vel_last`` the bench waits for ``irq``, reads
+the published registers through the ring, compares them, and clears ``irq``.
+
+``reset.hex`` (64-bit words), one reset each: bits 63:48 the A-scan number at
+whose beat 0 the reset is timed, bits 47:32 a delay in core cycles after that
+beat, bits 31:16 the length in ns (at least 100), bit 0 core reset, bit 1 ring
+reset. The model applies a core reset as follows: every B-scan whose output had
+not ended at the reset is lost, the counters and ``FLOW_SEQUENCE`` restart from
+0, and processing resumes at the first A-scan with ``ascan_bscan_start`` that is
+presented after the reset ends. The bench checks the output of a lost B-scan only
+as a prefix. After a core reset the ring re-sends the committed set, so later
+B-scans use it.
