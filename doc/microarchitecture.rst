@@ -139,3 +139,14 @@ clamp_count         16      unwr.     saturating count
 (``floor_loaded``) and the vessel integrator (first beat of the B-scan) have
 taken the entry copy, or ``bscan_empty``. The front end holds an A-scan with
 ``ascan_bscan_start`` while ``entry_ok`` is low.
+
+Histogram
+---------
+
+Each of the ``HIST_BINS`` counts has its own adder, so an update needs no read
+multiplexer. A registered one-hot decode of each lane's bin and weight forms
+each count's increment as an AND-OR of the two lanes. When both lanes hit one bin
+in the same cycle, the decode stage adds the two weights and drops the lane-1
+hit, and a hit on the same bin in the next cycle reads the count that was just
+written, so no forwarding is needed. The search port reads eight counts a cycle
+through eight multiplexers of eight groups.

@@ -87,9 +87,11 @@ The magnitude code is a 4-bit logarithm of the magnitude:
 
 .. code-block:: text
 
-   code = min(15, max(0, bit_length(magnitude) - 6))
+   code = min(15, max(0, bit_length(magnitude) - 4))
 
-where bit_length(0) is 0. A pixel's quality is code >> 1, from 0 to 7.
+where bit_length(0) is 0. A pixel's quality is code >> 1, from 0 to 7. The
+largest window magnitude is about 431,700 (bit length 19), so every code from 0 to
+15 can occur.
 
 Phase histogram and bulk phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +265,9 @@ An A-scan is 512 beats. The sideband (``ascan_offset``, ``ascan_bscan_start``,
 ``ascan_bscan_end``) is valid on the beat with ``ascan_first``, which is beat 0.
 ``ascan_bscan_start`` marks the first A-scan of a B-scan and ``ascan_bscan_end``
 the last. A B-scan also ends when an A-scan with ``ascan_bscan_start`` arrives
-while it is open. A-scans outside a B-scan are accepted and discarded.
+while it is open. That B-scan is closed as soon as the new first beat is seen,
+before the new A-scan waits for admission, because its last tile and its
+``vel_last`` wait for the close. A-scans outside a B-scan are accepted and discarded.
 
 Malformed input is handled as follows:
 
@@ -357,7 +361,9 @@ In tile bank pair *P* (banks 2\ *P* and 2\ *P* + 1), tile column *i* lies in ban
 pair 0 and pair 1, across B-scan boundaries too, and start again at pair 0 after
 a core reset. The last column of every full tile is written into both pairs, as
 column 15 of its own tile and column 0 of the next, whether or not a next tile
-follows.
+follows. Both copies are written in the same cycle, and only when both pairs
+allow it, so the column that a tile seeds from is never overwritten while it is
+read.
 
 The cropper writes column *i* of a pair only when the pair's previous tile has
 been unwrapped and the readout has passed column *i* of it.

@@ -1,5 +1,5 @@
 module doppler_engine #(
-  parameter HIST_BINS = 64
+  parameter HIST_BINS = 32
 ) (
   input  wire        core_clk,
   input  wire        ring_clk,

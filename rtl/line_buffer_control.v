@@ -1,0 +1,91 @@
+module line_buffer_control (
+  input  wire         clk,
+  input  wire         core_rst,
+  input  wire         scan_enable,
+  input  wire [47:0]  beat_sample,
+  input  wire [8:0]   beat_index,
+  input  wire         beat_store,
+  input  wire [2:0]   delay_valid,
+  output wire         line_buffer_request,
+  output wire         line_buffer_write,
+  output wire [7:0]   line_buffer_address,
+  output wire [127:0] line_buffer_write_data,
+  input  wire [127:0] line_buffer_read_data,
+  output wire [47:0]  current_samples,
+  output wire [47:0]  previous_samples
+);
+
+  // one read on the even beat and one write on the odd beat of each word
+  wire store_even = beat_store & ~beat_index[0];
+
+  assign line_buffer_request = beat_store;
+  assign line_buffer_write = beat_index[0];
+  assign line_buffer_address = beat_index[8:1];
+
+  reg [47:0] even_sample;
+  wire even_clock;
+
+  clock_gate u_even_gate (
+    .clk(clk),
+    .enable(store_even | core_rst),
+    .test_enable(scan_enable),
+    .gated_clk(even_clock)
+  );
+
+  always @(posedge even_clock) begin
+    even_sample <= beat_sample;
+  end
+
+  assign line_buffer_write_data = {32'd0, beat_sample, even_sample};
+
+  // current samples wait three cycles for the read data
+  reg [47:0] delay_sample_1;
+  reg [47:0] delay_sample_2;
+  reg [47:0] delay_sample_3;
+  reg        delay_odd_1;
+  reg        delay_odd_2;
+  reg        delay_odd_3;
+  wire       delay_clock_1;
+  wire       delay_clock_2;
+  wire       delay_clock_3;
+
+  clock_gate u_delay_gate_1 (
+    .clk(clk),
+    .enable(delay_valid[0] | core_rst),
+    .test_enable(scan_enable),
+    .gated_clk(delay_clock_1)
+  );
+
+  clock_gate u_delay_gate_2 (
+    .clk(clk),
+    .enable(delay_valid[1] | core_rst),
+    .test_enable(scan_enable),
+    .gated_clk(delay_clock_2)
+  );
+
+  clock_gate u_delay_gate_3 (
+    .clk(clk),
+    .enable(delay_valid[2] | core_rst),
+    .test_enable(scan_enable),
+    .gated_clk(delay_clock_3)
+  );
+
+  always @(posedge delay_clock_1) begin
+    delay_sample_1 <= beat_sample;
+    delay_odd_1 <= beat_index[0];
+  end
+
+  always @(posedge delay_clock_2) begin
+    delay_sample_2 <= delay_sample_1;
+    delay_odd_2 <= delay_odd_1;
+  end
+
+  always @(posedge delay_clock_3) begin
+    delay_sample_3 <= delay_sample_2;
+    delay_odd_3 <= delay_odd_2;
+  end
+
+  assign current_samples = delay_sample_3;
+  assign previous_samples = delay_odd_3 ? line_buffer_read_data[95:48] : line_buffer_read_data[47:0];
+
+endmodule
