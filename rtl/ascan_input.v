@@ -113,7 +113,8 @@ module ascan_input (
     beat_zero <= fill | flush;
   end
 
-  // A-scan sequencing
+  // A-scan sequencing. Between A-scans the port stays closed while an open
+  // B-scan has no free slot, so a continuation is never held after its first beat.
   always @(posedge clk) begin
     if (core_rst) begin
       state <= SYNC;

@@ -9,8 +9,7 @@ module cordic (
   output reg          [3:0] code
 );
 
-  // x and y keep 20 of the model's 22 bits, because neither exceeds the
-  // largest magnitude of 431,700.
+  // x and y are 20 bits wide, since neither exceeds the largest magnitude, 431,700.
 
   // half-plane turn and iteration 0 in one step
   wire left = window_re[19];
@@ -44,9 +43,9 @@ module cordic (
   end
 
   // iterations 1 to 12, one a stage
-  wire [279:0] x_chain;
-  wire [279:0] y_chain;
-  wire [223:0] angle_chain;
+  wire [259:0] x_chain;
+  wire [259:0] y_chain;
+  wire [207:0] angle_chain;
 
   assign x_chain[19:0] = x_1;
   assign y_chain[19:0] = y_1;
@@ -100,7 +99,7 @@ module cordic (
     code <= magnitude_bits;
   end
 
-  function [15:0] angle_step;
+  function automatic [15:0] angle_step;
     input integer index;
     begin
       case (index)

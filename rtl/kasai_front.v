@@ -64,19 +64,19 @@ module kasai_front (
   );
 
   // stage valids: data, window pair and B-scan close
-  reg [20:1] data_valid;
-  reg [20:1] pair_valid;
-  reg [21:1] close_marker;
+  reg [21:1] data_valid;
+  reg [21:1] pair_valid;
+  reg [22:1] close_marker;
 
   always @(posedge clk) begin
     if (core_rst) begin
-      data_valid <= 20'd0;
-      pair_valid <= 20'd0;
-      close_marker <= 21'd0;
+      data_valid <= 21'd0;
+      pair_valid <= 21'd0;
+      close_marker <= 22'd0;
     end else begin
-      data_valid <= {data_valid[19:1], beat_data_valid};
-      pair_valid <= {pair_valid[19:1], beat_pair_valid};
-      close_marker <= {close_marker[20:1], beat_close};
+      data_valid <= {data_valid[20:1], beat_data_valid};
+      pair_valid <= {pair_valid[20:1], beat_pair_valid};
+      close_marker <= {close_marker[21:1], beat_close};
     end
   end
 
@@ -91,7 +91,7 @@ module kasai_front (
     .beat_sample(beat_sample),
     .beat_index(beat_index),
     .beat_store(beat_store),
-    .delay_valid({data_valid[2:1], beat_data_valid}),
+    .delay_valid({data_valid[3:1], beat_data_valid}),
     .line_buffer_request(line_buffer_request),
     .line_buffer_write(line_buffer_write),
     .line_buffer_address(line_buffer_address),
@@ -111,8 +111,8 @@ module kasai_front (
     .clk(clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
-    .operand_valid(data_valid[3]),
-    .product_valid(data_valid[4]),
+    .operand_valid(data_valid[4]),
+    .product_valid(data_valid[5]),
     .current(current_samples[23:0]),
     .previous(previous_samples[23:0]),
     .product_re(even_re),
@@ -123,8 +123,8 @@ module kasai_front (
     .clk(clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
-    .operand_valid(data_valid[3]),
-    .product_valid(data_valid[4]),
+    .operand_valid(data_valid[4]),
+    .product_valid(data_valid[5]),
     .current(current_samples[47:24]),
     .previous(previous_samples[47:24]),
     .product_re(odd_re),
@@ -140,7 +140,7 @@ module kasai_front (
 
   clock_gate u_last_gate (
     .clk(clk),
-    .enable(data_valid[5] | core_rst),
+    .enable(data_valid[6] | core_rst),
     .test_enable(scan_enable),
     .gated_clk(last_clock)
   );
@@ -162,8 +162,8 @@ module kasai_front (
     .clk(clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
-    .shift_valid(data_valid[5]),
-    .sum_valid(data_valid[6]),
+    .shift_valid(data_valid[6]),
+    .sum_valid(data_valid[7]),
     .first_re(last_even_re),
     .first_im(last_even_im),
     .second_re(last_odd_re),
@@ -176,8 +176,8 @@ module kasai_front (
     .clk(clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
-    .shift_valid(data_valid[5]),
-    .sum_valid(data_valid[6]),
+    .shift_valid(data_valid[6]),
+    .sum_valid(data_valid[7]),
     .first_re(last_odd_re),
     .first_im(last_odd_im),
     .second_re(even_re),
@@ -191,7 +191,7 @@ module kasai_front (
     .clk(clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
-    .stage_load(data_valid[20:7]),
+    .stage_load(data_valid[21:8]),
     .window_re(window_re_0),
     .window_im(window_im_0),
     .phase(px_phase0),
@@ -202,7 +202,7 @@ module kasai_front (
     .clk(clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
-    .stage_load(data_valid[20:7]),
+    .stage_load(data_valid[21:8]),
     .window_re(window_re_1),
     .window_im(window_im_1),
     .phase(px_phase1),
@@ -216,16 +216,16 @@ module kasai_front (
       px_pair <= 9'd0;
       bscan_close <= 1'b0;
     end else begin
-      px_valid <= pair_valid[20];
+      px_valid <= pair_valid[21];
       px_pair <= px_pair + {8'd0, px_valid};
-      bscan_close <= close_marker[21];
+      bscan_close <= close_marker[22];
     end
   end
 
   assign px_last = px_valid & (&px_pair);
 
   always @(posedge clk) begin
-    if (pair_valid[20] & (px_pair == 9'd0))
+    if (pair_valid[21] & (px_pair == 9'd0))
       px_offset <= band_offset;
   end
 

@@ -33,6 +33,7 @@ module kasai_window (
     .gated_clk(shift_clock)
   );
 
+  // the four-depth sum adds three operands so that the pair adder stays off its path
   always @(posedge shift_clock) begin
     pair_last_re <= pair_re;
     pair_last_im <= pair_im;

@@ -5,14 +5,14 @@ module line_buffer_control (
   input  wire [47:0]  beat_sample,
   input  wire [8:0]   beat_index,
   input  wire         beat_store,
-  input  wire [2:0]   delay_valid,
+  input  wire [3:0]   delay_valid,
   output wire         line_buffer_request,
   output wire         line_buffer_write,
   output wire [7:0]   line_buffer_address,
   output wire [127:0] line_buffer_write_data,
   input  wire [127:0] line_buffer_read_data,
-  output wire [47:0]  current_samples,
-  output wire [47:0]  previous_samples
+  output reg  [47:0]  current_samples,
+  output reg  [47:0]  previous_samples
 );
 
   // one read on the even beat and one write on the odd beat of each word
@@ -85,7 +85,19 @@ module line_buffer_control (
     delay_odd_3 <= delay_odd_2;
   end
 
-  assign current_samples = delay_sample_3;
-  assign previous_samples = delay_odd_3 ? line_buffer_read_data[95:48] : line_buffer_read_data[47:0];
+  // aligned pair of samples, registered away from the macro
+  wire align_clock;
+
+  clock_gate u_align_gate (
+    .clk(clk),
+    .enable(delay_valid[3] | core_rst),
+    .test_enable(scan_enable),
+    .gated_clk(align_clock)
+  );
+
+  always @(posedge align_clock) begin
+    current_samples <= delay_sample_3;
+    previous_samples <= delay_odd_3 ? line_buffer_read_data[95:48] : line_buffer_read_data[47:0];
+  end
 
 endmodule

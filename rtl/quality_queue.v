@@ -55,8 +55,8 @@ module quality_queue (
   reg        free_reading;
 
   // queue macro writes wait here; reads of a chain go first
-  reg [10:0] write_slot [0:11];
-  reg [38:0] write_word [0:11];
+  reg [10:0] write_slot [0:9];
+  reg [38:0] write_word [0:9];
   reg [3:0]  write_count;
 
   reg [3:0]  return_valid;
@@ -64,17 +64,14 @@ module quality_queue (
   reg [4:0]  return_chain [0:3];
   reg [10:0] return_slot [0:3];
 
-  integer i;
-  integer k;
-
-  function [1:0] next_side;
+  function automatic [1:0] next_side;
     input [1:0] side;
     begin
       next_side = (side == 2'd2) ? 2'd0 : side + 2'd1;
     end
   endfunction
 
-  function [4:0] chain_of;
+  function automatic [4:0] chain_of;
     input [2:0] level;
     input [1:0] side;
     begin
@@ -90,21 +87,27 @@ module quality_queue (
   reg [4:0]  select_chain;
   reg        select_any;
 
-  always @* begin
-    for (i = 0; i < 8; i = i + 1) begin
-      nonempty[i] = |count[i];
-      above[i] = count[i] != {9'd0, fresh[i]};
+  always @* begin : level_select
+    integer level_index;
+    for (level_index = 0; level_index < 8; level_index = level_index + 1) begin
+      nonempty[level_index] = |count[level_index];
+      above[level_index] = count[level_index] != {9'd0, fresh[level_index]};
     end
     if (previous_done ? |above : |nonempty)
       candidate = previous_done ? above : nonempty;
     else
       candidate = previous_done ? nonempty : 8'd0;
     select_any = |candidate;
-    select_level = 3'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      if (candidate[i])
-        select_level = i;
-    end
+    casez (candidate)
+      8'b1???????: select_level = 3'd7;
+      8'b01??????: select_level = 3'd6;
+      8'b001?????: select_level = 3'd5;
+      8'b0001????: select_level = 3'd4;
+      8'b00001???: select_level = 3'd3;
+      8'b000001??: select_level = 3'd2;
+      8'b0000001?: select_level = 3'd1;
+      default:     select_level = 3'd0;
+    endcase
     select_chain = chain_of(select_level, pop_side[select_level]);
   end
 
@@ -160,24 +163,25 @@ module quality_queue (
   reg [4:0]  refill_chain;
   reg        conflict;
 
-  always @* begin
-    for (i = 0; i < 24; i = i + 1)
-      need_refill[i] = ~head_valid[i] & ~inflight[i] & tail_valid[i] & (link[i] != tail_slot[i]);
+  always @* begin : refill_choice
+    integer chain_index;
+    for (chain_index = 0; chain_index < 24; chain_index = chain_index + 1)
+      need_refill[chain_index] = ~head_valid[chain_index] & ~inflight[chain_index] & tail_valid[chain_index] & (link[chain_index] != tail_slot[chain_index]);
     refill_chain = 5'd0;
-    for (i = 0; i < 24; i = i + 1) begin
-      if (need_refill[i])
-        refill_chain = i;
+    for (chain_index = 0; chain_index < 24; chain_index = chain_index + 1) begin
+      if (need_refill[chain_index])
+        refill_chain = chain_index;
     end
     conflict = 1'b0;
-    for (i = 0; i < 12; i = i + 1) begin
-      if (i < write_count && write_slot[i] == link[refill_chain])
+    for (chain_index = 0; chain_index < 10; chain_index = chain_index + 1) begin
+      if (chain_index < write_count && write_slot[chain_index] == link[refill_chain])
         conflict = 1'b1;
     end
   end
 
   wire do_refill = |need_refill & ~conflict & ~write_busy;
   wire do_write = ~do_refill & (write_count != 4'd0);
-  wire do_free = ~do_refill & ~do_write & (buffer_count < 4'd2) & unused[11] & (free_count != 12'd0) & ~free_reading;
+  wire do_free = ~do_refill & ~do_write & (buffer_count < 4'd2) & ~room_two & (free_count != 12'd0) & ~free_reading;
 
   // returns
   wire        arrive = return_valid[3];
@@ -207,8 +211,9 @@ module quality_queue (
   wire [3:0] position_d = position_c + {3'b000, spill_a};
   wire [3:0] write_added = {3'b000, write_a} + {3'b000, write_b} + {3'b000, spill_a} + {3'b000, spill_b};
 
-  always @(posedge clk) begin
-    for (i = 0; i < 12; i = i + 1) begin
+  always @(posedge clk) begin : write_buffer
+    integer i;
+    for (i = 0; i < 10; i = i + 1) begin
       if (write_a && position_a == i) begin
         write_slot[i] <= write_entry_a[49:39];
         write_word[i] <= write_entry_a[38:0];
@@ -221,7 +226,7 @@ module quality_queue (
       end else if (spill_b && position_d == i) begin
         write_slot[i] <= write_entry_d[49:39];
         write_word[i] <= write_entry_d[38:0];
-      end else if (do_write && i < 11) begin
+      end else if (do_write && i < 9) begin
         write_slot[i] <= write_slot[i + 1];
         write_word[i] <= write_word[i + 1];
       end
@@ -229,7 +234,8 @@ module quality_queue (
   end
 
   // slot stack
-  always @(posedge clk) begin
+  always @(posedge clk) begin : slot_stack
+    integer i;
     for (i = 0; i < 12; i = i + 1) begin
       if (add_a && fits_a && kept == i)
         buffer_slot[i] <= add_slot_a;
@@ -285,7 +291,8 @@ module quality_queue (
     queue_write_data <= {write_word[0][38:28], write_word[0][27:0]};
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : returns
+    integer k;
     if (core_rst || clear) begin
       return_valid <= 4'd0;
     end else begin
@@ -301,7 +308,8 @@ module quality_queue (
   end
 
   // chains
-  always @(posedge clk) begin
+  always @(posedge clk) begin : chain_control
+    integer i;
     if (core_rst || clear) begin
       head_valid <= 24'd0;
       inflight <= 24'd0;
@@ -335,7 +343,8 @@ module quality_queue (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : chain_data
+    integer i;
     for (i = 0; i < 24; i = i + 1) begin
       if (arrive_chain && arrive_index == i) begin
         head_entry[i] <= queue_read_data[27:0];
@@ -369,12 +378,14 @@ module quality_queue (
   // level counts and sides
   reg [2:0] appended [0:7];
 
-  always @* begin
-    for (i = 0; i < 8; i = i + 1)
-      appended[i] = {2'b00, fire0 & (append_level0 == i)} + {2'b00, fire1 & (append_level1 == i)};
+  always @* begin : appended_counts
+    integer count_index;
+    for (count_index = 0; count_index < 8; count_index = count_index + 1)
+      appended[count_index] = {2'b00, fire0 & (append_level0 == count_index)} + {2'b00, fire1 & (append_level1 == count_index)};
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : level_state
+    integer i;
     if (core_rst || clear) begin
       for (i = 0; i < 8; i = i + 1) begin
         count[i] <= 12'd0;
@@ -399,40 +410,23 @@ module quality_queue (
     end
   end
 
-  // the two heads most likely to be popped next, for word prefetch
-  reg [23:0] order_valid;
-  reg [11:0] order_pixel [0:23];
-  reg [4:0]  order_chain;
-  reg [4:0]  first_index;
-  reg [4:0]  second_index;
-  reg        first_found;
-  reg        second_found;
-
-  always @* begin
+  // the next two heads of the highest level that holds entries, for word prefetch
+  reg [2:0] top_level;
+  always @* begin : top_level_search
+    integer i;
+    top_level = 3'd0;
     for (i = 0; i < 8; i = i + 1) begin
-      for (k = 0; k < 3; k = k + 1) begin
-        order_chain = chain_of(i, (pop_side[i] + k >= 3) ? pop_side[i] + k - 3 : pop_side[i] + k);
-        order_valid[(7 - i) * 3 + k] = head_valid[order_chain];
-        order_pixel[(7 - i) * 3 + k] = head_entry[order_chain][27:16];
-      end
-    end
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first_index = 5'd0;
-    second_index = 5'd0;
-    for (i = 23; i >= 0; i = i - 1) begin
-      if (order_valid[i]) begin
-        second_index = first_index;
-        second_found = first_found;
-        first_index = i;
-        first_found = 1'b1;
-      end
+      if (nonempty[i])
+        top_level = i;
     end
   end
 
-  assign lookahead_valid0 = first_found;
-  assign lookahead_pixel0 = order_pixel[first_index];
-  assign lookahead_valid1 = second_found;
-  assign lookahead_pixel1 = order_pixel[second_index];
+  wire [4:0] look_chain0 = chain_of(top_level, pop_side[top_level]);
+  wire [4:0] look_chain1 = chain_of(top_level, next_side(pop_side[top_level]));
+
+  assign lookahead_valid0 = head_valid[look_chain0];
+  assign lookahead_pixel0 = head_entry[look_chain0][27:16];
+  assign lookahead_valid1 = head_valid[look_chain1];
+  assign lookahead_pixel1 = head_entry[look_chain1][27:16];
 
 endmodule

@@ -64,11 +64,8 @@ module unwrap_cache (
   reg [127:0] data [0:11];
   reg [3:0]   pointer;
 
-  integer i;
-  integer j;
-
   // the words a pop needs: own, across the word edge, left and right
-  function [39:0] words_of;
+  function automatic [39:0] words_of;
     input [11:0] pixel;
     input [4:0]  limit;
     reg [3:0] column;
@@ -99,7 +96,9 @@ module unwrap_cache (
   reg [3:0]  index_a [0:3];
   reg [11:0] hits;
 
-  always @* begin
+  always @* begin : tag_match
+    integer i;
+    integer j;
     hits = 12'd0;
     for (j = 0; j < 4; j = j + 1) begin
       index_a[j] = 4'd0;
@@ -126,7 +125,9 @@ module unwrap_cache (
   reg       want [0:1];
   reg [8:0] want_word [0:1];
 
-  always @* begin
+  always @* begin : want_search
+    integer i;
+    integer j;
     for (i = 0; i < 2; i = i + 1) begin
       want[i] = 1'b0;
       want_word[i] = 9'd0;
@@ -151,7 +152,7 @@ module unwrap_cache (
   wire        any_fresh = |fresh_lines;
   wire [11:0] pool = any_fresh ? fresh_lines : open_lines;
 
-  function [4:0] first_from;
+  function automatic [4:0] first_from;
     input [11:0] lines;
     input [3:0]  start;
     reg found;
@@ -182,25 +183,29 @@ module unwrap_cache (
   wire [11:0] pool_rest = pool & ~(12'd1 << victim_first[3:0]);
   wire [4:0]  victim_second = first_from(pool_rest, victim_first[3:0]);
 
+  // a dirty victim waits while its side's write-back register still holds the last one
   wire       allocate0_try = want[0] & side_free[0] & victim_first[4];
   wire [3:0] victim0 = victim_first[3:0];
-  wire [4:0] victim1_choice = allocate0_try ? victim_second : victim_first;
+  wire [8:0] victim0_tag = tag[victim0];
+  wire       allocate0 = allocate0_try & ~(dirty[victim0] & write_back_valid[victim0_tag[5]]);
+  wire [4:0] victim1_choice = allocate0 ? victim_second : victim_first;
   wire [3:0] victim1 = victim1_choice[3:0];
+  wire [8:0] victim1_tag = tag[victim1];
   wire       allocate1_try = want[1] & side_free[1] & victim1_choice[4];
-  wire       dirty0 = allocate0_try & dirty[victim0];
+  wire       dirty0 = allocate0 & dirty[victim0];
   wire       dirty1 = allocate1_try & dirty[victim1];
-  wire       allocate0 = allocate0_try;
-  wire       allocate1 = allocate1_try & ~(dirty0 & dirty[victim1]);
+  wire       allocate1 = allocate1_try & ~(dirty1 & (dirty0 | write_back_valid[victim1_tag[5]]));
 
   // flush takes the first dirty line
   reg       flush_found;
   reg [3:0] flush_line;
 
-  always @* begin
+  always @* begin : flush_search
+    integer i;
     flush_found = 1'b0;
     flush_line = 4'd0;
     for (i = 11; i >= 0; i = i - 1) begin
-      if (dirty[i]) begin
+      if (dirty[i] && !write_back_valid[tag[i][5]]) begin
         flush_found = 1'b1;
         flush_line = i;
       end
@@ -218,7 +223,7 @@ module unwrap_cache (
   assign fetch_line1 = victim1;
 
   always @(posedge clk) begin
-    if (core_rst)
+    if (core_rst || clear)
       write_back_valid <= 2'b00;
     else
       write_back_valid <= {capture & capture_tag[5], capture & ~capture_tag[5]};
@@ -235,7 +240,8 @@ module unwrap_cache (
   assign flush_done = ~|dirty & ~|pending & ~|write_back_valid;
 
   // line state
-  always @(posedge clk) begin
+  always @(posedge clk) begin : line_state
+    integer i;
     if (core_rst || clear) begin
       valid <= 12'd0;
       pending <= 12'd0;
@@ -277,7 +283,9 @@ module unwrap_cache (
   end
 
   // tags and data
-  always @(posedge clk) begin
+  always @(posedge clk) begin : line_data
+    integer i;
+    integer j;
     for (i = 0; i < 12; i = i + 1) begin
       if (allocate0 && victim0 == i)
         tag[i] <= want_word[0];
@@ -305,18 +313,31 @@ module unwrap_cache (
                     | ({11'd0, fill_valid[0]} << fill_line0)
                     | ({11'd0, fill_valid[1]} << fill_line1);
 
-  // neighbour state and own phase for the line-read stage
-  wire [127:0] own_word = data[read_own];
-  wire [127:0] vertical_word = data[read_vertical];
-  wire [127:0] left_word = data[read_left];
-  wire [127:0] right_word = data[read_right];
-  wire [2:0]   lane_up = read_lane - 3'd1;
-  wire [2:0]   lane_down = read_lane + 3'd1;
+  // neighbour state and own phase for the line-read stage, lane first
+  wire [2:0] lane_up = read_lane - 3'd1;
+  wire [2:0] lane_down = read_lane + 3'd1;
+  reg  [3:0] nibble_at [0:11];
+  reg  [3:0] nibble_above [0:11];
+  reg  [3:0] nibble_below [0:11];
+  reg  [11:0] phase_at [0:11];
 
-  assign nibble_up = (read_lane == 3'd0) ? vertical_word[127:124] : own_word[16 * lane_up + 12 +: 4];
-  assign nibble_down = (read_lane == 3'd7) ? vertical_word[15:12] : own_word[16 * lane_down + 12 +: 4];
-  assign nibble_left = left_word[16 * read_lane + 12 +: 4];
-  assign nibble_right = right_word[16 * read_lane + 12 +: 4];
-  assign own_phase = own_word[16 * read_lane +: 12];
+  always @* begin : lane_select
+    integer i;
+    for (i = 0; i < 12; i = i + 1) begin
+      nibble_at[i] = data[i][16 * read_lane + 12 +: 4];
+      nibble_above[i] = (read_lane == 3'd0) ? data[i][127:124] : data[i][16 * lane_up + 12 +: 4];
+      nibble_below[i] = (read_lane == 3'd7) ? data[i][15:12] : data[i][16 * lane_down + 12 +: 4];
+      phase_at[i] = data[i][16 * read_lane +: 12];
+    end
+  end
+
+  wire [3:0] line_above = (read_lane == 3'd0) ? read_vertical : read_own;
+  wire [3:0] line_below = (read_lane == 3'd7) ? read_vertical : read_own;
+
+  assign nibble_up = nibble_above[line_above];
+  assign nibble_down = nibble_below[line_below];
+  assign nibble_left = nibble_at[read_left];
+  assign nibble_right = nibble_at[read_right];
+  assign own_phase = phase_at[read_own];
 
 endmodule

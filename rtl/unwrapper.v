@@ -41,7 +41,6 @@ module unwrapper (
   localparam RESUME = 2'd2;
   localparam BEHIND = 2'd3;
 
-  integer i;
 
   // clock gate, open in reset and while a pulse output must return low
   reg  [2:0] phase;
@@ -76,7 +75,7 @@ module unwrapper (
   end
 
   // neighbours and words of a pixel {tile column, depth}
-  function [3:0] neighbour_flags;
+  function automatic [3:0] neighbour_flags;
     input [11:0] pixel;
     input [4:0]  limit;
     begin
@@ -87,7 +86,7 @@ module unwrapper (
     end
   endfunction
 
-  function [3:0] word_flags;
+  function automatic [3:0] word_flags;
     input [11:0] pixel;
     input [4:0]  limit;
     reg [3:0] flags;
@@ -100,7 +99,7 @@ module unwrapper (
     end
   endfunction
 
-  function [11:0] line_mask;
+  function automatic [11:0] line_mask;
     input [15:0] lines;
     input [3:0]  flags;
     integer n;
@@ -113,7 +112,7 @@ module unwrapper (
     end
   endfunction
 
-  function lines_ready;
+  function automatic lines_ready;
     input [15:0] lines;
     input [3:0]  flags;
     input [11:0] ready;
@@ -128,7 +127,7 @@ module unwrapper (
   endfunction
 
   // unwrapped value of a popped pixel from its entry's reference and its own phase
-  function [19:0] unwrap_value;
+  function automatic [19:0] unwrap_value;
     input [15:0] reference;
     input [11:0] own;
     reg [4:0]  turns;
@@ -303,8 +302,7 @@ module unwrapper (
   reg  [1:0]   side_write;
   reg  [7:0]   side_address0;
   reg  [7:0]   side_address1;
-  reg  [127:0] side_write_data0;
-  reg  [127:0] side_write_data1;
+  reg  [1:0]   side_current;
   reg          side_other;
 
   assign unw_request = {side_request[1] & (pair ^ side_other), side_request[0] & pair,
@@ -312,6 +310,10 @@ module unwrapper (
   assign unw_write = {side_write[1] & (pair ^ side_other), side_write[0] & pair,
                       side_write[1] & ~(pair ^ side_other), side_write[0] & ~pair};
   assign unw_address = {side_address1, side_address0, side_address1, side_address0};
+  // a write leaves from the victim's write-back register or from the push buffer, both held
+  // through the cycle of the request
+  wire [127:0] side_write_data0;
+  wire [127:0] side_write_data1;
   assign unw_write_data = {side_write_data1, side_write_data0, side_write_data1, side_write_data0};
 
   // returns, four cycles after the decision
@@ -396,7 +398,8 @@ module unwrapper (
   reg  [1:0] push_index1;
   reg  [1:0] push_count;
 
-  always @* begin
+  always @* begin : push_order
+    integer i;
     push_count = 2'd0;
     push_index0 = 2'd0;
     push_index1 = 2'd0;
@@ -414,7 +417,7 @@ module unwrapper (
   wire [3:0] push_second = (push_count == 2'd2) ? 4'd1 << push_index1 : 4'd0;
   wire [3:0] push_rest = push_set & ~push_first & ~push_second;
 
-  function [11:0] neighbour_pixel;
+  function automatic [11:0] neighbour_pixel;
     input [11:0] pixel;
     input [1:0]  index;
     begin
@@ -448,7 +451,8 @@ module unwrapper (
   reg  [4:0]   waiting_word_index;
 
   reg  [2:0]   current_lane;
-  always @* begin
+  always @* begin : current_lane_search
+    integer i;
     current_lane = 3'd0;
     for (i = 7; i >= 0; i = i - 1) begin
       if (current_mask[i])
@@ -510,8 +514,8 @@ module unwrapper (
 
   // hints: the first push of the pop in the line stage, and the next word of a pop that
   // follows its predecessor down or up a column
-  reg  [11:0] hint [0:7];
-  reg  [3:0]  hint_count;
+  reg  [11:0] hint [0:1];
+  reg  [1:0]  hint_count;
   reg  [11:0] last_pixel;
   reg         last_valid;
 
@@ -521,7 +525,8 @@ module unwrapper (
   reg         push_hint;
   reg  [11:0] push_hint_pixel;
 
-  always @* begin
+  always @* begin : push_candidates
+    integer i;
     for (i = 0; i < 4; i = i + 1)
       l_candidate[i] = l_neighbours[i] & ~l_nibbles[4 * i + 3] & (l_nibbles[4 * i +: 3] >= floor);
     push_hint = l_to_c & (l_candidate != 4'd0);
@@ -539,11 +544,12 @@ module unwrapper (
   wire        stream_hint = s_fire & (going_down | going_up) & (selected_pixel[7:0] != last_pixel[7:0]);
   wire [11:0] stream_hint_pixel = {selected_pixel[11:8], going_down ? selected_pixel[7:3] + 5'd1 : selected_pixel[7:3] - 5'd1, 3'd4};
 
-  wire        hint_take = (phase == FLOOD) & (hint_count != 4'd0);
-  wire [3:0]  hint_total = hint_count - {3'd0, hint_take} + {3'd0, push_hint} + {3'd0, stream_hint};
+  wire        hint_take = (phase == FLOOD) & (hint_count != 2'd0);
+  wire [2:0]  hint_total = {1'b0, hint_count} - {2'd0, hint_take} + {2'd0, push_hint} + {2'd0, stream_hint};
   wire [11:0] head_pixel [0:1];
   reg         head_turn;
-  assign head_pixel[0] = lookahead_pixel0;
+  wire        head_any = lookahead_valid0 | lookahead_valid1;
+  assign head_pixel[0] = lookahead_valid0 ? lookahead_pixel0 : lookahead_pixel1;
   assign head_pixel[1] = lookahead_valid1 ? lookahead_pixel1 : lookahead_pixel0;
 
   always @* begin
@@ -555,25 +561,25 @@ module unwrapper (
       if (target0 || target1) begin
         lookup_a_valid = 1'b1;
         lookup_a_pixel = target0 ? t_entry0[27:16] : t_entry1[27:16];
-      end else if (lookahead_valid0) begin
+      end else if (head_any) begin
         lookup_a_valid = 1'b1;
         lookup_a_pixel = head_pixel[head_turn];
       end
       if (hint_take) begin
         lookup_b_valid = 1'b1;
         lookup_b_pixel = hint[0];
-      end else if (lookahead_valid0) begin
+      end else if (head_any) begin
         lookup_b_valid = 1'b1;
         lookup_b_pixel = (target0 || target1) ? head_pixel[head_turn] : head_pixel[~head_turn];
       end
     end
   end
 
-  wire head_used = (phase == FLOOD) & lookahead_valid0 & (~(target0 | target1) | ~hint_take);
+  wire head_used = (phase == FLOOD) & head_any & (~(target0 | target1) | ~hint_take);
 
   always @(posedge gated_clk) begin
     if (core_rst || tile_clear) begin
-      hint_count <= 4'd0;
+      hint_count <= 2'd0;
       head_turn <= 1'b0;
       last_valid <= 1'b0;
     end else begin
@@ -583,36 +589,25 @@ module unwrapper (
         last_valid <= 1'b1;
       if (phase != FLOOD)
         last_valid <= 1'b0;
-      hint_count <= (hint_total > 4'd8) ? 4'd8 : hint_total;
+      hint_count <= (hint_total > 3'd2) ? 2'd2 : hint_total[1:0];
     end
     if (s_fire)
       last_pixel <= selected_pixel;
   end
 
-  // hint stack, newest on top; the oldest falls off the bottom
-  reg [11:0] hint_left [0:7];
-  reg [11:0] hint_new [0:7];
-
-  always @* begin
-    for (i = 0; i < 8; i = i + 1)
-      hint_left[i] = (hint_take && i < 7) ? hint[i + 1] : hint[i];
-    for (i = 0; i < 8; i = i + 1)
-      hint_new[i] = hint_left[i];
-    if (push_hint && stream_hint) begin
-      hint_new[0] = push_hint_pixel;
-      hint_new[1] = stream_hint_pixel;
-      for (i = 2; i < 8; i = i + 1)
-        hint_new[i] = hint_left[i - 2];
-    end else if (push_hint || stream_hint) begin
-      hint_new[0] = push_hint ? push_hint_pixel : stream_hint_pixel;
-      for (i = 1; i < 8; i = i + 1)
-        hint_new[i] = hint_left[i - 1];
-    end
-  end
+  // two hints, newest on top; the older falls off when two arrive together
+  wire [11:0] hint_left = hint_take ? hint[1] : hint[0];
 
   always @(posedge gated_clk) begin
-    for (i = 0; i < 8; i = i + 1)
-      hint[i] <= hint_new[i];
+    if (push_hint && stream_hint) begin
+      hint[0] <= push_hint_pixel;
+      hint[1] <= stream_hint_pixel;
+    end else if (push_hint || stream_hint) begin
+      hint[0] <= push_hint ? push_hint_pixel : stream_hint_pixel;
+      hint[1] <= hint_left;
+    end else if (hint_take) begin
+      hint[0] <= hint[1];
+    end
   end
 
   // lines that must stay put: those of every pop past selection
@@ -774,7 +769,8 @@ module unwrapper (
   reg  [7:0]  scan_open;
   reg  [2:0]  scan_lane;
   reg         scan_found;
-  always @* begin
+  always @* begin : scan_search
+    integer i;
     for (i = 0; i < 8; i = i + 1)
       scan_open[i] = ~scan_data[16 * i + 15] & (scan_data[16 * i + 12 +: 3] >= floor) & (i >= scan_depth[2:0]);
     scan_found = |scan_open;
@@ -789,13 +785,13 @@ module unwrapper (
   reg         next_request0;
   reg         next_write0;
   reg  [7:0]  next_address0;
-  reg  [127:0] next_data0;
+  reg         next_current0;
   reg  [1:0]  next_kind0;
   reg  [8:0]  next_info0;
   reg         next_request1;
   reg         next_write1;
   reg  [7:0]  next_address1;
-  reg  [127:0] next_data1;
+  reg         next_current1;
   reg  [1:0]  next_kind1;
   reg  [8:0]  next_info1;
   reg         next_other;
@@ -812,13 +808,13 @@ module unwrapper (
     next_request0 = 1'b0;
     next_write0 = 1'b0;
     next_address0 = 8'd0;
-    next_data0 = write_back_data0;
+    next_current0 = 1'b0;
     next_kind0 = FILL;
     next_info0 = 9'd0;
     next_request1 = 1'b0;
     next_write1 = 1'b0;
     next_address1 = 8'd0;
-    next_data1 = write_back_data1;
+    next_current1 = 1'b0;
     next_kind1 = FILL;
     next_info1 = 9'd0;
     next_other = 1'b0;
@@ -853,12 +849,12 @@ module unwrapper (
         next_request1 = 1'b1;
         next_write1 = 1'b1;
         next_address1 = {current_place[8:6], current_place[4:0]};
-        next_data1 = current_word;
+        next_current1 = 1'b1;
       end else begin
         next_request0 = 1'b1;
         next_write0 = 1'b1;
         next_address0 = {current_place[8:6], current_place[4:0]};
-        next_data0 = current_word;
+        next_current0 = 1'b1;
       end
     end else if (phase == SEED && column_seed && !seed_inflight && !waiting_valid && seed_issue != 6'd32) begin
       seed_read = 1'b1;
@@ -912,9 +908,13 @@ module unwrapper (
     end
   end
 
+  assign side_write_data0 = side_current[0] ? current_word : write_back_data0;
+  assign side_write_data1 = side_current[1] ? current_word : write_back_data1;
+
   assign side_free = {(phase == FLOOD) & ~write_back_valid[1], (phase == FLOOD) & ~write_back_valid[0]};
 
-  always @(posedge gated_clk) begin
+  always @(posedge gated_clk) begin : side_registers
+    integer i;
     if (core_rst) begin
       side_request <= 2'b00;
       side_write <= 2'b00;
@@ -928,8 +928,7 @@ module unwrapper (
     end
     side_address0 <= next_address0;
     side_address1 <= next_address1;
-    side_write_data0 <= next_data0;
-    side_write_data1 <= next_data1;
+    side_current <= {next_current1, next_current0};
     side_other <= next_other;
     return_kind0[0] <= next_kind0;
     return_kind1[0] <= next_kind1;
@@ -945,7 +944,7 @@ module unwrapper (
   end
 
   // push buffer
-  wire current_done = current_valid & (current_mask == 8'd0) & (~current_write | current_written);
+  wire current_done = current_valid & (current_mask == 8'd0) & ~current_write;
 
   always @(posedge gated_clk) begin
     if (core_rst || tile_clear) begin
@@ -963,7 +962,8 @@ module unwrapper (
     end
   end
 
-  always @(posedge gated_clk) begin
+  always @(posedge gated_clk) begin : push_buffer
+    integer i;
     if (current_accept)
       current_mask[current_lane] <= 1'b0;
     if (current_written)

@@ -22,7 +22,7 @@ module doppler_engine_tb;
   reg ring_clk;
   reg core_reset_n;
   reg ring_reset_n;
-  reg clocks_running;
+  reg clocks_running = 1'b0;
   real core_period;
   real core_high;
   real core_low;
@@ -127,8 +127,8 @@ module doppler_engine_tb;
   reg play_active;
   reg play_abort;
   reg sweep_active;
-  reg play_go;
-  reg [4:0] branches_done;
+  reg play_go = 1'b0;
+  reg [4:0] branches_done = 5'b11111;
   integer play_mode;
 
   // input bookkeeping
@@ -1136,7 +1136,7 @@ module doppler_engine_tb;
     end
   endfunction
 
-  task automatic read_table(inout integer t);
+  task automatic read_table(inout integer t, input integer stamp_core, input integer stamp_ring);
     reg ok;
     reg [15:0] value;
     reg [15:0] got [0:37];
@@ -1155,10 +1155,16 @@ module doppler_engine_tb;
 
       // the published set may trail irq by a few ring cycles
       found = 1'b0;
-      ok = 1'b1;
+      ok = core_resets == stamp_core && ring_resets == stamp_ring;
+      if (!ok) begin
+        $display("NOTE flow table %0d (B-scan %0d) skipped: a reset came while the bench waited for the ring", t, table_bscan[t]);
+        notes = notes + 1;
+        tables_skipped = tables_skipped + 1;
+      end
       tries = 0;
       while (!found && ok && tries < 40) begin
         ring_read(8'h04, ok, value);
+        ok = ok && core_resets == stamp_core && ring_resets == stamp_ring;
         if (ok && value == expected_seq(t)) begin
           found = 1'b1;
         end else if (ok) begin
@@ -1259,6 +1265,10 @@ module doppler_engine_tb;
         $display("BENCH FAIL case %0s: flow table %0d (B-scan %0d) FLOW_SEQUENCE expected %0d, read %0d",
                  loaded_name, t, table_bscan[t], expected_seq(t), value);
         error_seen;
+      end else if (!found && tries > 0) begin
+        $display("NOTE flow table %0d (B-scan %0d) skipped: a reset came while it was polled", t, table_bscan[t]);
+        notes = notes + 1;
+        tables_skipped = tables_skipped + 1;
       end
     end
   endtask
@@ -1338,7 +1348,7 @@ module doppler_engine_tb;
             error_seen;
             t = t + 1;
           end else begin
-            read_table(t);
+            read_table(t, stamp_core, stamp_ring);
             if (core_resets == stamp_core && ring_resets == stamp_ring) begin
               waited = 0;
               while (irq && waited < 1000) begin

@@ -1,0 +1,94 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(wildcard rtl/*.v)
+
+# libraries and views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_2048x39.lib
+cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_$(2)_nldm_2*.lib*))
+export SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
+export FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
+export LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export SDC := flow/constraints/func.sdc
+export SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
+COMMON := flow/scripts/load.tcl flow/scripts/settings.tcl $(CONSTRAINTS)
+
+# synthesis
+ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/doppler_engine/base
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  RTL_FILES="$(RTL_FILES)" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+.PHONY: synth floorplan place hist-report check-floorplan check-floorplan-bad early ci picture clean-flow
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) flow/config.mk flow/scripts/synth_keep.tcl
+	mkdir -p $(FLOW_BUILD)/logs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# implementation stages, each restartable from the database before it
+floorplan: $(FLOW_BUILD)/pdn.odb
+
+$(FLOW_BUILD)/floorplan.odb: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/floorplan.log flow/scripts/floorplan.tcl
+
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/floorplan.odb flow/scripts/pins.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/pins.log flow/scripts/pins.tcl
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pins.odb flow/scripts/pdn.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/pdn.log flow/scripts/pdn.tcl
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pdn.odb flow/scripts/scan_replace.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/scan_replace.log flow/scripts/scan_replace.tcl
+
+place: $(FLOW_BUILD)/placed.odb
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/scan.odb flow/scripts/place.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/place.log flow/scripts/place.tcl
+
+hist-report: $(FLOW_BUILD)/placed.odb flow/scripts/hist_report.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/hist_report.log flow/scripts/hist_report.tcl
+
+# floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/placed.odb scripts/check_floorplan.tcl
+	CHECK_INPUT=$(FLOW_BUILD)/placed.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# the check must reject a floorplan that breaks the targets
+BAD_FLOORPLAN := tests/cases/floorplan_bad/doppler_engine.def
+check-floorplan-bad: scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
+	mkdir -p $(FLOW_BUILD)/logs
+	! CHECK_INPUT=$(BAD_FLOORPLAN) $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl
+	grep -q "^FAIL macro_u_line_buffer: .*drawn MY" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -q "^FAIL macro_overlap" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -q "^FAIL pin_sides: .*ascan_valid (north, wanted west)" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -q "^FAIL scan_flops" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -q "^FAIL supply_pins" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -q "^floorplan check: [0-9]* failed" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+
+early: $(FLOW_BUILD)/placed.odb
+	signoff run signoff/doppler_engine.toml --early $(FLOW_BUILD)/placed.odb
+
+ci:
+	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
+	$(MAKE) place check-floorplan check-floorplan-bad early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+picture: $(FLOW_BUILD)/placed.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/scripts/picture.tcl

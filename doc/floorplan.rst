@@ -1,0 +1,96 @@
+Floorplan, clocks and power
+===========================
+
+Outline
+-------
+
+The core is a rectangle 1.5 times as tall as it is wide, sized for a starting
+utilization of 56%:
+
+.. code-block:: text
+
+   core area   = (standard-cell area at synthesis + macro area) / 0.56
+   core width  = sqrt(core area / 1.5), on the 0.054 um site grid
+   core height = 1.5 * core width, on the 0.27 um row grid
+
+The macros take 11,814 um\ :sup:`2` (six fakeram_256x128 of 16.72 by 84 um and
+one fakeram7_2048x39 of 20.33 by 166.6 um). The floorplan stage measures the
+synthesized cell area and computes the outline from it, with a margin of
+1.08 um between die and core. The first synthesis of the full design gave
+16,219 um\ :sup:`2` of cells, so the core is 182.7 um by 274.1 um
+(50,060 um\ :sup:`2`). The outline is fixed at RTL freeze from the synthesis of
+that commit.
+
+The planned size of about 50,000 cells and 6,500 um\ :sup:`2` did not hold. The
+first synthesis has about 126,000 cells: the unwrapper with its word cache,
+24 queue chains in flip-flops and write buffer (6,350 um\ :sup:`2`), the
+control unit with four copies of the 904-bit register set (4,040 um\ :sup:`2`),
+and the two Kasai lanes with one CORDIC iteration a stage (3,330 um\ :sup:`2`).
+``HIST_BINS`` is 32, the value within 32 to 64 that comes nearest the estimate.
+
+Macro placement
+---------------
+
+Every macro is upright. The fakeram pins are on the macro's west edge, so a
+macro whose logic lies to its east is mirrored (MY) and one whose logic lies to
+its west is placed R0.
+
+=================  ===========  =============================================
+Macro              Orientation  Place
+=================  ===========  =============================================
+u_line_buffer      MY           north-west corner, pins facing the lanes
+u_delay_buffer     MY           south-west corner, pins facing the lanes
+u_tile_bank2, 3    MY           pair 1, a column east of the lanes
+u_tile_bank0, 1    R0           pair 0, a column facing pair 1 across the
+                                unwrapper
+u_queue            R0           north-east corner, pins facing the back of
+                                pair 0 across a 10 um placement strip
+=================  ===========  =============================================
+
+The lanes run north to south between the line buffer and the delay buffer, with
+the histogram at their south end. The widths of the lanes' region and the
+unwrapper's region between the bank columns are set in proportion to the
+synthesized areas of the Kasai front end (with its two buffers' wrappers) and the
+unwrapper. The tile banks fill the north 168 um of their columns, and the south
+band below them holds the bulk-phase unit, the tile store, the control unit and
+the output path to the east edge. The queue's strip of 10 um between pair 0 and
+the queue holds its port registers and hold buffers.
+
+Pins
+----
+
+================================  ======  =====================================
+Ports                             Edge    Layer
+================================  ======  =====================================
+ascan\_\*                         west    M4
+vel\_\*, irq                      east    M4
+ring\_\*, scan\_\*                south   M5
+core_clk, ring_clk, resets        north   M5
+================================  ======  =====================================
+
+Clocks
+------
+
+``core_clk`` (941 ps in func, 10 ns in shift) and ``ring_clk`` (10 ns) are
+asynchronous. Each unit gates its own clock through the kit's integrated clock
+gate behind ``clock_gate``; the gates are open in reset and ``scan_enable`` drives
+their test enables. The tree is built after placement, with the macros' clock
+pins hung on the register tree.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) the 941 ps period leaves about 800 ps for logic after
+clock-to-output, setup, the 28 ps setup uncertainty and the 5% derate. The
+macros have only a typical view and carry a 10% derate. Every macro has its
+inputs and outputs registered beside its pins. The A-scan inputs have 376 ps
+outside the block and the velocity outputs 470 ps, each counted from the mean
+clock arrival at the port registers.
+
+Power
+-----
+
+The grid has followpin rails on M1 and M2, straps on M5 to M7 where the rails
+need them, and a mesh on M8 and M9, which carry nothing else. Signals route on
+M2 to M7. Static drop is held to 2% on each rail, with 3 mW for each 256x128
+macro and 4 mW for the queue.

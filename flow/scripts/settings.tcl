@@ -1,0 +1,21 @@
+# floorplan
+set core_utilization 0.56
+set core_aspect 1.5
+set die_margin 1.08
+set site asap7sc7p5t
+set macro_halo 1.08
+set queue_strip 10.0
+set unwrapper_min_width 15.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+# placement
+set place_density 0.60
+set tap_distance 25
