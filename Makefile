@@ -17,6 +17,7 @@ export LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export SDC := flow/constraints/func.sdc
+export REPAIR_TIMING ?= 1
 export SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -85,7 +86,7 @@ early: $(FLOW_BUILD)/placed.odb
 
 ci:
 	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
-	$(MAKE) place check-floorplan check-floorplan-bad early
+	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -150,3 +150,34 @@ in the same cycle, the decode stage adds the two weights and drops the lane-1
 hit, and a hit on the same bin in the next cycle reads the count that was just
 written, so no forwarding is needed. The search port reads eight counts a cycle
 through eight multiplexers of eight groups.
+
+Kasai front end
+---------------
+
+Each lane's complex product takes two stages: eight partial products of 12 by 6
+or 7 bits, then their sum truncated to 17 bits. The windows are built from pair
+sums and sums of four. Each CORDIC runs one iteration a stage: the half-plane
+turn with iteration 0, iterations 1 to 12, and iteration 13 with the phase
+rounding and the magnitude code. The CORDIC's x and y are 20 bits wide; the
+largest window magnitude (431,700) fits, so the results equal those of the
+22-bit arithmetic in the specification. Four flush beats (beats 512 to 515) end
+each A-scan inside the 12-cycle gap, since lane 1's window at depth 1,023 reaches
+depth 1,030. Every stage has its own clock gate, opened by its valid bit.
+
+Unwrapper
+---------
+
+A pop can start every two cycles. The level select for pop *n* runs before pop
+*n* - 1's pushes are appended, which gives the eligibility rule of the
+specification. Each quality level has three interleaved chains, each with its
+head entry in flip-flops, because a chain refills only once in five cycles
+through the queue's registered ports. Free slots form a list linked through the
+``next`` field, with a count of never-used slots, so nothing is initialized at
+reset. A 12-line cache of tile words serves the neighbour checks; words are
+fetched for the next two heads of the top level, for each pop's first push and
+for the next word down a column. A push sets only the queued bit and keeps the
+quality bits; the turn count is written when the pixel is popped, from the value
+that its entry carries. The tile's final bank contents equal the specification's.
+When the flood ends, dirty words are written back and the resume scan runs; the
+scan also advances on idle bank cycles during the flood. ``doc/unwrap_trace.txt``
+is the cycle trace of this structure, written by ``model/unwrap_trace.py``.

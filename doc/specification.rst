@@ -285,8 +285,9 @@ First beat after a core reset               Beats are accepted and discarded unt
 ==========================================  ============================================================
 
 Within an A-scan, ``ascan_ready`` stays high, so the lanes take two samples a
-cycle. After an A-scan's last beat it is low for at least 12 cycles, while the
-histogram is searched and cleared. It is also low while all eight delay-buffer
+cycle. After an A-scan's last beat it is low for 12 cycles, while the lanes flush
+and the histogram is searched and cleared, and no longer when nothing else holds
+it. It is also low while all eight delay-buffer
 slots are taken, and at a B-scan boundary as described above.
 
 Clocks and resets

@@ -56,3 +56,39 @@ not ended at the reset is lost, the counters and ``FLOW_SEQUENCE`` restart from
 presented after the reset ends. The bench checks the output of a lost B-scan only
 as a prefix. After a core reset the ring re-sends the committed set, so later
 B-scans use it.
+
+Figures
+-------
+
+The workload run prints two figures. ``ascan_samples_per_cycle`` is, over all
+A-scans, the lowest ratio of the samples taken from an A-scan's first to its last
+beat to the cycles between them. ``unwrap_cycles_per_pixel`` is measured at the
+ports, since the unwrapper's busy time is internal: for each full tile, the
+cycles from the last accepted beat of its last column to its first output beat,
+divided by 4,096. This is an upper bound on the unwrapper's own figure, because
+it also holds about 100 cycles of histogram, delay-buffer and readout latency.
+
+Runs
+----
+
+============  ==================================================================
+Run           Contents
+============  ==================================================================
+workload      three B-scans at the line rate with vessels, bulk motion and a
+              speckled tile; gives the figures and the activity for power
+samebin       both lanes on one bin for whole A-scans, and alternating bins
+boundaries    last tiles of one, three and eleven new columns, a one-A-scan
+              B-scan, a commit between two B-scans and one during a first tile
+boundaries_b2b  the same boundaries back to back, with output back-pressure
+queue         a frontier that drains, refills past 1,100 entries, then overflows
+darklayer     a turn ramp past four turns, a dark band across every column and a
+              blank A-scan
+malformed     short A-scans, stray beats, offsets 768, 769 and 1,023, a B-scan
+              without an end and an A-scan outside a B-scan
+ring          back-to-back writes, every register read back, read-only and
+              unused addresses, other nodes' frames, a commit during a commit
+resets        each reset alone in mid traffic, a sweep of core and ring resets
+              across the commit handshake with both toggle parities, both resets
+              together at 100 ns, and an access in the first cycle after each
+twice         one line-buffer depth written with different data three times
+============  ==================================================================

@@ -31,10 +31,14 @@ save_stage global
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
-unset_dont_use $slvt
-set_dont_use $dont_use
-repair_timing -setup -repair_tns 100
+
+# CI stops short of timing repair, which takes most of this stage's hour
+if {$::env(REPAIR_TIMING)} {
+  repair_timing -setup -repair_tns 100
+  unset_dont_use $slvt
+  set_dont_use $dont_use
+  repair_timing -setup -repair_tns 100
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
