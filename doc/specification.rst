@@ -203,16 +203,16 @@ B-scan gives tile columns 0 to *W* - 1, and a later tile gives tile columns 1 to
 *W* - 1, so every B-scan column is output once. A column is 128 beats, in depth
 order, two pixels a beat:
 
-===============  ==========================================
-Field            Value
-===============  ==========================================
-vel_phase[15:0]  U of depth 2\ *d*, or 0 when masked
-vel_phase[31:16] U of depth 2\ *d* + 1, or 0 when masked
-vel_mask[0]      1 when depth 2\ *d* is masked
-vel_mask[1]      1 when depth 2\ *d* + 1 is masked
-vel_first        first beat of the B-scan's first column
-vel_last         last beat of the B-scan's last column
-===============  ==========================================
+================  ==========================================
+Field             Value
+================  ==========================================
+vel_phase[15:0]   U of depth 2\ *d*, or 0 when masked
+vel_phase[31:16]  U of depth 2\ *d* + 1, or 0 when masked
+vel_mask[0]       1 when depth 2\ *d* is masked
+vel_mask[1]       1 when depth 2\ *d* + 1 is masked
+vel_first         first beat of the B-scan's first column
+vel_last          last beat of the B-scan's last column
+================  ==========================================
 
 Vessel integration and flow table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,24 +71,24 @@ it also holds about 100 cycles of histogram, delay-buffer and readout latency.
 Runs
 ----
 
-============  ==================================================================
-Run           Contents
-============  ==================================================================
-workload      three B-scans at the line rate with vessels, bulk motion and a
-              speckled tile; gives the figures and the activity for power
-samebin       both lanes on one bin for whole A-scans, and alternating bins
-boundaries    last tiles of one, three and eleven new columns, a one-A-scan
-              B-scan, a commit between two B-scans and one during a first tile
+==============  ================================================================
+Run             Contents
+==============  ================================================================
+workload        three B-scans at the line rate with vessels, bulk motion and a
+                speckled tile; gives the figures and the activity for power
+samebin         both lanes on one bin for whole A-scans, and alternating bins
+boundaries      last tiles of one, three and eleven new columns, a one-A-scan
+                B-scan, a commit between two B-scans and one during a first tile
 boundaries_b2b  the same boundaries back to back, with output back-pressure
-queue         a frontier that drains, refills past 1,100 entries, then overflows
-darklayer     a turn ramp past four turns, a dark band across every column and a
-              blank A-scan
-malformed     short A-scans, stray beats, offsets 768, 769 and 1,023, a B-scan
-              without an end and an A-scan outside a B-scan
-ring          back-to-back writes, every register read back, read-only and
-              unused addresses, other nodes' frames, a commit during a commit
-resets        each reset alone in mid traffic, a sweep of core and ring resets
-              across the commit handshake with both toggle parities, both resets
-              together at 100 ns, and an access in the first cycle after each
-twice         one line-buffer depth written with different data three times
-============  ==================================================================
+queue           a frontier that drains, refills past 1,100 entries, then overflows
+darklayer       a turn ramp past four turns, a dark band across every column and a
+                blank A-scan
+malformed       short A-scans, stray beats, offsets 768, 769 and 1,023, a B-scan
+                without an end and an A-scan outside a B-scan
+ring            back-to-back writes, every register read back, read-only and
+                unused addresses, other nodes' frames, a commit during a commit
+resets          each reset alone in mid traffic, a sweep of core and ring resets
+                across the commit handshake with both toggle parities, both resets
+                together at 100 ns, and an access in the first cycle after each
+twice           one line-buffer depth written with different data three times
+==============  ================================================================

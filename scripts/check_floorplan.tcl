@@ -308,8 +308,14 @@ foreach inst [$block getInsts] {
 }
 result scan_flops [expr {$scan_flops > 0 && [llength $plain_flops] == 0 && $enable_loose == 0}] \
   "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 3], $enable_loose not enabled by scan_enable"
-result scan_chains [expr {$si_open == 0 || $si_open == $scan_flops}] \
-  [expr {$si_open == $scan_flops ? "not stitched yet" : "$si_open of $scan_flops scan inputs open"}]
+# chains are stitched after the clock tree, so an unstitched database is open, not passed
+set unchecked 0
+if {$si_open == $scan_flops} {
+  puts "OPEN scan_chains: not stitched yet, chains not checked"
+  incr unchecked
+} else {
+  result scan_chains [expr {$si_open == 0}] "$si_open of $scan_flops scan inputs open"
+}
 
 # threshold mix
 set logic_cells 0
@@ -332,4 +338,8 @@ if {$failures > 0} {
   puts "floorplan check: $failures failed"
   exit 1
 }
-puts "floorplan check: all passed"
+if {$unchecked > 0} {
+  puts "floorplan check: all checked items passed, $unchecked not checked"
+} else {
+  puts "floorplan check: all passed"
+}
