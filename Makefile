@@ -17,6 +17,7 @@ export LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export SDC := flow/constraints/func.sdc
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export REPAIR_TIMING ?= 1
 export SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
 
@@ -32,7 +33,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   RTL_FILES="$(RTL_FILES)" \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: synth floorplan place hist-report check-floorplan check-floorplan-bad early ci picture clean-flow
+.PHONY: synth floorplan global place cts stitch hold route gds views hist-report check-floorplan check-floorplan-bad early ci picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -44,6 +45,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) flow/config.mk flow/scripts/synth_keep.tcl
 
 # implementation stages, each restartable from the database before it
 floorplan: $(FLOW_BUILD)/pdn.odb
+
+global: $(FLOW_BUILD)/global.odb
 
 $(FLOW_BUILD)/floorplan.odb: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/floorplan.log flow/scripts/floorplan.tcl
@@ -57,17 +60,63 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pins.odb flow/scripts/pdn.tcl
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pdn.odb flow/scripts/scan_replace.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/scan_replace.log flow/scripts/scan_replace.tcl
 
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/scan.odb flow/scripts/global_place.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/global_place.log flow/scripts/global_place.tcl
+
 place: $(FLOW_BUILD)/placed.odb
 
-$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/scan.odb flow/scripts/place.tcl
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/global.odb flow/scripts/place.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/place.log flow/scripts/place.tcl
+
+# clock tree, scan chains along its leaves, hold repair, routing
+cts: $(FLOW_BUILD)/cts.odb
+stitch: $(FLOW_BUILD)/stitched.odb
+hold: $(FLOW_BUILD)/hold.odb
+route: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/scripts/cts.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/scripts/cts.tcl
+
+$(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/cts.odb flow/scripts/scan_stitch.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/scan_stitch.log flow/scripts/scan_stitch.tcl
+
+$(FLOW_BUILD)/hold.odb: $(FLOW_BUILD)/stitched.odb flow/scripts/hold.tcl flow/constraints/scan_free.sdc
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/hold.log flow/scripts/hold.tcl
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/hold.odb flow/scripts/global_route.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/global_route.log flow/scripts/global_route.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb flow/scripts/detail_route.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/scripts/detail_route.tcl
+
+# the macros have no layout of their own, so they stay empty in the stream
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=doppler_engine \
+	  -rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > logs/gds.log 2>&1 || (tail logs/gds.log; exit 1)
+
+# hand-off views: abstract, timing models and parasitics at each corner,
+# netlist and constraints
+views: $(FLOW_BUILD)/views/doppler_engine_slow.lib $(FLOW_BUILD)/views/doppler_engine_fast.lib
+
+$(FLOW_BUILD)/views/doppler_engine_%.lib: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log flow/scripts/views.tcl
 
 hist-report: $(FLOW_BUILD)/placed.odb flow/scripts/hist_report.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/hist_report.log flow/scripts/hist_report.tcl
 
-# floorplan and scan targets
-check-floorplan: $(FLOW_BUILD)/placed.odb scripts/check_floorplan.tcl
-	CHECK_INPUT=$(FLOW_BUILD)/placed.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+# floorplan and scan targets, on the placed database unless told otherwise
+CHECK_ODB ?= $(FLOW_BUILD)/placed.odb
+
+check-floorplan: $(CHECK_ODB) scripts/check_floorplan.tcl
+	CHECK_INPUT=$(CHECK_ODB) $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # the check must reject a floorplan that breaks the targets
 BAD_FLOORPLAN := tests/cases/floorplan_bad/doppler_engine.def
@@ -81,8 +130,8 @@ check-floorplan-bad: scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
 	grep -q "^FAIL supply_pins" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep -q "^floorplan check: [0-9]* failed" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-early: $(FLOW_BUILD)/placed.odb
-	signoff run signoff/doppler_engine.toml --early $(FLOW_BUILD)/placed.odb
+early: $(CHECK_ODB)
+	signoff run signoff/doppler_engine.toml --early $(CHECK_ODB)
 
 ci:
 	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources

@@ -43,6 +43,10 @@ edge where both are high, valid does not wait for ready, and the data holds whil
 valid is high and ready is low. No port accepts a transfer while its domain is in
 reset.
 
+``ascan_ready`` stays high within an A-scan. When and for how long it is low
+between A-scans, and which B-scan lengths never hold it at the line rate, are
+given in the specification under Input stream, Flow control.
+
 Register ring
 -------------
 

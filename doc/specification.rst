@@ -256,7 +256,6 @@ floor from the entry copy when the B-scan's first tile starts to unwrap, and the
 vessel integrator takes its spans and factors when that tile's first beat is
 output. The first A-scan of the next B-scan waits (``ascan_ready`` low) until
 both have taken the entry copy, or until the B-scan has ended without a column.
-A B-scan of more than 16 A-scans never waits for this at the line rate.
 
 Input stream
 ------------
@@ -284,11 +283,64 @@ First beat after a core reset               Beats are accepted and discarded unt
                                             ``ascan_first`` and ``ascan_bscan_start``. Not counted.
 ==========================================  ============================================================
 
-Within an A-scan, ``ascan_ready`` stays high, so the lanes take two samples a
-cycle. After an A-scan's last beat it is low for 12 cycles, while the lanes flush
-and the histogram is searched and cleared, and no longer when nothing else holds
-it. It is also low while all eight delay-buffer
-slots are taken, and at a B-scan boundary as described above.
+Flow control
+~~~~~~~~~~~~
+
+Within an A-scan ``ascan_ready`` stays high, so the lanes take two samples a
+cycle. Between A-scans it is low for the causes below. The longest times hold
+with ``vel_ready`` high, and every cycle in which an output beat waits for
+``vel_ready`` can lengthen them by a cycle.
+
+==================  ==================================================  ================
+Cause               Low                                                 Longest
+==================  ==================================================  ================
+Flush               from the cycle after an A-scan's last beat, while   12 cycles
+                    the lanes flush and the histogram is searched and
+                    cleared
+Delay buffer full   before beat 0 of an A-scan of an open B-scan,       see below
+                    while all eight slots are reserved
+Entry copy          from the cycle after beat 0 of a B-scan's first     14,000 cycles at
+                    A-scan until at most 8 cycles after the previous    the line rate,
+                    B-scan's first output beat is taken, or until that  28,000 cycles
+                    B-scan has ended without a column                   otherwise
+==================  ==================================================  ================
+
+A slot is reserved when an A-scan that gives a column is admitted, and freed when
+its column has been written into a tile pair. The first A-scan of a B-scan takes
+no slot.
+
+The first output beat of a B-scan follows the unwrap of its first tile and of
+every tile queued before it, and the readout of the tiles before it. The limits
+above assume that the unwrapper takes at most 3.5 cycles a pixel on every tile
+(14,336 cycles for 16 columns), and that about 150 cycles in all pass from a
+tile's last input beat to the start of its unwrap and from its unwrap to its
+first output beat. At the line rate the unwrapper is idle when a first tile is
+complete, so the wait is longest after a B-scan of 17 A-scans, whose full first
+tile ends with it. Its first output beat comes 511 + 150 + 14,336 cycles after
+beat 0 of its last A-scan, and beat 0 of the next B-scan one line (1,062.5
+cycles) after that beat 0, so the wait is about 13,940 cycles. With input back to back
+the unwrapper can still be part way through a full tile of the B-scan before,
+with its next tile queued, when a short B-scan ends, and the short B-scan's own
+tile follows both. The longest wait is then about 27,700 cycles, for a B-scan of
+seven A-scans after one of 48.
+
+At the line rate, a sequence of B-scans of the following lengths never holds
+``ascan_ready`` low for more than the flush:
+
+========================  ==========================================================
+A-scans in the B-scan     Reason
+========================  ==========================================================
+1                         No column, so the next B-scan waits only for the close.
+*N* >= 31 with            The first tile is output before the next B-scan starts, and
+(*N* - 3) mod 15 >= 4     the last tile has six columns or more.
+========================  ==========================================================
+
+A B-scan of 2 to 30 A-scans can make the next one wait at its start, because
+its first tile may not be unwrapped and output in the time that remains of its
+line. A last tile of five columns or fewer can leave the tile before it
+unwrapping when the next B-scan's columns arrive. They go into that tile's pair,
+so the slots fill and an A-scan of the next B-scan waits before its beat 0. At the
+line rate no such wait comes after a B-scan's 17th A-scan.
 
 Clocks and resets
 -----------------

@@ -67,6 +67,27 @@ ports, since the unwrapper's busy time is internal: for each full tile, the
 cycles from the last accepted beat of its last column to its first output beat,
 divided by 4,096. This is an upper bound on the unwrapper's own figure, because
 it also holds about 100 cycles of histogram, delay-buffer and readout latency.
+The workload fails when this figure exceeds the unwrap budget of 3.5 cycles a
+pixel. Every run prints ``bscan_wait_cycles``, the longest time that
+``ascan_ready`` was low between beat 0 and beat 1 of a B-scan's first A-scan, over
+the B-scan starts that it checks.
+
+Flow control
+------------
+
+The bench holds ``ascan_ready`` to the specification's flow-control limits,
+measured at the ports:
+
+- At each B-scan start before any core reset, the wait for the entry copy stays
+  within the limit for the run's line period, plus the cycles in which an output
+  beat waited for ``vel_ready``. Beat 1 is never taken before the previous
+  B-scan's first output beat, and it is taken within 8 cycles of that beat or of
+  beat 0, whichever is later.
+- After an A-scan's last beat, ``ascan_ready`` is high again within the flush
+  time. This is checked at the line rate after a B-scan's 17th and later A-scans.
+- In a case at the line rate whose B-scans all have lengths that never hold the
+  input, with ``vel_ready`` high and no output beat held back, it is checked after
+  every A-scan, and no B-scan waits at its start. The workload is such a case.
 
 Runs
 ----
@@ -76,15 +97,21 @@ Run             Contents
 ==============  ================================================================
 workload        three B-scans at the line rate with vessels, bulk motion and a
                 speckled tile; gives the figures and the activity for power
-samebin         both lanes on one bin for whole A-scans, and alternating bins
+samebin         both lanes on one bin for whole A-scans, alternating bins, and
+                an A-scan whose mode only the full weight of code 15 decides
 boundaries      last tiles of one, three and eleven new columns, a one-A-scan
-                B-scan, a commit between two B-scans and one during a first tile
+                B-scan, a commit between two B-scans and one during a first
+                tile, then a B-scan of 17 A-scans, which gives the longest
+                entry wait at the line rate
 boundaries_b2b  the same boundaries back to back, with output back-pressure
 queue           a frontier that drains, refills past 1,100 entries, then overflows
 darklayer       a turn ramp past four turns, a dark band across every column and a
-                blank A-scan
+                blank A-scan, then B-scans of eight and two A-scans back to back,
+                which find the unwrapper behind
 malformed       short A-scans, stray beats, offsets 768, 769 and 1,023, a B-scan
-                without an end and an A-scan outside a B-scan
+                without an end, an A-scan outside a B-scan, and a B-scan left
+                open when the input stops, whose full first tile is output
+                without ``vel_last``
 ring            back-to-back writes, every register read back, read-only and
                 unused addresses, other nodes' frames, a commit during a commit
 resets          each reset alone in mid traffic, a sweep of core and ring resets

@@ -174,7 +174,7 @@ def workload(rng):
 
 
 def samebin(rng):
-    stimulus = Stimulus('samebin', 0, 0, 'one bin for whole A-scans, then alternating bins')
+    stimulus = Stimulus('samebin', 0, 0, 'one bin for whole A-scans, alternating bins, a mode that code 15 decides')
     stimulus.filler(rng)
     scan = Scan(20, 300)
     scan.amplitude[:] = 1900
@@ -189,6 +189,16 @@ def samebin(rng):
         scan.doppler[n] = rng.uniform(-2048, 2048)
     scan.vessel((13, 18), (80, 120), 110.0, amplitude=1200)
     stimulus.bscan(scan, rng)
+
+    # 505 depths of code 15 at phase 0 outweigh 519 of code 14 a quarter turn on,
+    # but would not if one lane's code 15 fell to 13
+    split = np.arange(SAMPLES) < 505
+    i = np.where(split, 2047, 1500)
+    q = np.where(split, 1300, 1100)
+    turned = (np.where(split, i, -q), np.where(split, q, i))
+    stimulus.ascan((i, q), 380, start=True)
+    stimulus.ascan(turned, 380)
+    stimulus.ascan(turned, 380, end=True)
     return stimulus
 
 
@@ -200,6 +210,9 @@ def check_samebin(outcome):
     for j in range(8, 12):
         bins = ((columns[j].raw_phase & 0xFFF) * model.HIST_BINS) >> 12
         assert len(set(bins)) >= 2
+    column = outcome.bscans[1].columns[0]
+    weaker = np.where((column.code == 15) & (np.arange(SAMPLES) % 2 == 1), 13, column.code)
+    assert model.histogram_mode(model.histogram(column.raw_phase, weaker)) != column.mode
 
 
 def layered_scan(rng, count, offset=280):
@@ -238,6 +251,10 @@ def boundaries(rng, period, name):
     stimulus.commit(key=start + 18)
     stimulus.bscan(layered_scan(rng, 21), rng)
     stimulus.bscan(layered_scan(rng, 11), rng)
+
+    # a first tile that ends with its B-scan gives the longest wait at the line rate
+    stimulus.bscan(layered_scan(rng, 17), rng)
+    stimulus.bscan(layered_scan(rng, 3), rng)
     return stimulus
 
 
@@ -283,7 +300,8 @@ def queue_case(rng):
 
 
 def darklayer(rng):
-    stimulus = Stimulus('darklayer', 0, 0, 'turn clamp, a dark band across every column, a blank A-scan')
+    stimulus = Stimulus('darklayer', 0, 0,
+                        'turn clamp, a dark band across every column, a blank A-scan, a short B-scan after a long one')
     stimulus.filler(rng)
     stimulus.configure(3, [((0, 15), (0, 255), 0x4000), ((0, 60), (100, 255), 0x2000)], key=0)
     stimulus.commit(key=0)
@@ -304,11 +322,16 @@ def darklayer(rng):
     scan.amplitude[46] = 0
     scan.vessel((5, 55), (150, 190), 70.0, amplitude=1000)
     stimulus.bscan(scan, rng)
+
+    # a short B-scan right after a long one finds the unwrapper furthest behind
+    stimulus.bscan(plain_scan(rng, 8), rng)
+    stimulus.bscan(plain_scan(rng, 2), rng)
     return stimulus
 
 
 def malformed(rng):
-    stimulus = Stimulus('malformed', 0, 8, 'short A-scans, stray beats, large offsets, A-scans outside B-scans')
+    stimulus = Stimulus('malformed', 0, 8,
+                        'short A-scans, stray beats, large offsets, A-scans outside B-scans, a B-scan left open')
     stimulus.filler(rng)
     stimulus.configure(2, [((0, 25), (0, 255), 0x4000)], key=0)
     stimulus.commit(key=0)
@@ -324,6 +347,9 @@ def malformed(rng):
     stimulus.bscan(plain_scan(rng, 20, 300, [((3, 18), (90, 130), -60.0)]), rng)
     stimulus.filler(rng)
     stimulus.bscan(plain_scan(rng, 17, 500), rng)
+
+    # left open when the input stops, so only its full first tile is output
+    stimulus.bscan(plain_scan(rng, 19, 400), rng, end=False)
     return stimulus
 
 

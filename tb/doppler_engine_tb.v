@@ -15,6 +15,11 @@ module doppler_engine_tb;
   localparam WATCHDOG_CYCLES = 250000;
   localparam IRQ_TIMEOUT = 60000;
   localparam READY_LIMIT = 12;
+  localparam LINE_RATE_PERIOD = 1063;
+  localparam ENTRY_DELAY = 8;
+  localparam BSCAN_WAIT_LINE = 14000;
+  localparam BSCAN_WAIT_ANY = 28000;
+  localparam UNWRAP_BUDGET = 3.5;
   localparam [63:0] SENTINEL = 64'hA5C3_5A3C_C35A_3CA5;
 
   // clocks and resets
@@ -106,6 +111,8 @@ module doppler_engine_tb;
   integer bscan_vel_beats [0:BSCANS-1];
   integer bscan_vel_end [0:BSCANS-1];
   integer bscan_table [0:BSCANS-1];
+  integer bscan_out_cycle [0:BSCANS-1];
+  reg case_steady;
   integer table_bscan [0:TABLES-1];
 
   // run state
@@ -151,6 +158,17 @@ module doppler_engine_tb;
   integer ready_low_max;
   integer ready_low_min;
   integer ready_low_count;
+  integer ready_low_checked;
+  integer output_stalls;
+  reg bscan_watch;
+  reg bscan_watch_done;
+  integer bscan_watch_number;
+  integer bscan_watch_beat0;
+  integer bscan_watch_stalls;
+  integer bscan_watch_resets;
+  integer bscan_low;
+  integer bscan_wait_max;
+  integer bscan_waits;
   real rate_min;
   integer rate_ascans;
 
@@ -258,6 +276,12 @@ module doppler_engine_tb;
         reset_value = 16'h4000;
       else
         reset_value = 16'h0000;
+    end
+  endfunction
+
+  function steady_length(input integer ascans);
+    begin
+      steady_length = ascans == 1 || (ascans >= 31 && (ascans - 3) % 15 >= 4);
     end
   endfunction
 
@@ -450,6 +474,15 @@ module doppler_engine_tb;
       end
       n_ascans = n + 1;
       n_bscans = b + 1;
+
+      // B-scan lengths that never hold ascan_ready at the line rate
+      case_steady = line_period >= LINE_RATE_PERIOD && ready_level == 0 && n_resets == 0;
+      for (w = 0; w < n_ascans; w = w + 1)
+        if (ascan_length[w] != 512)
+          case_steady = 1'b0;
+      for (w = 0; w < n_bscans; w = w + 1)
+        if (!steady_length(bscan_ascans[w]))
+          case_steady = 1'b0;
       if (n_bscans != params[7]) begin
         $display("BENCH FAIL case %0s: params.hex gives %0d B-scans, ascan.hex has %0d", name, params[7], n_bscans);
         $finish;
@@ -510,6 +543,8 @@ module doppler_engine_tb;
     integer last_column;
     integer width;
     integer last_ascan;
+    reg same;
+    reg steady;
     real value;
 
     if (!core_reset_n) begin
@@ -563,8 +598,19 @@ module doppler_engine_tb;
           if (word[59])
             starts_accepted = starts_accepted + 1;
           ready_watch = 1'b0;
+          bscan_watch = 1'b0;
+          if (word[59] && ascan_bscan[n] >= 0) begin
+            bscan_watch = 1'b1;
+            bscan_watch_number = ascan_bscan[n];
+            bscan_watch_beat0 = cycle;
+            bscan_watch_stalls = output_stalls;
+            bscan_watch_resets = core_resets;
+            bscan_low = 0;
+          end
         end else if (current_ascan >= 0) begin
           current_beats = current_beats + 1;
+          if (bscan_watch && current_beats == 2)
+            bscan_watch_done = 1'b1;
         end
         if (current_ascan >= 0 && current_beats == 512 && ascan_length[current_ascan] == 512 &&
             current_resets == core_resets) begin
@@ -574,8 +620,14 @@ module doppler_engine_tb;
             rate_min = value;
           rate_ascans = rate_ascans + 1;
           n = current_ascan;
-          ready_watch = (n + 1 < n_ascans) && ascan_bscan[n] >= 0 && ascan_bscan[n + 1] == ascan_bscan[n];
-          ready_enforce = ready_watch && line_period >= 1000 && (n - bscan_first_ascan[ascan_bscan[n]]) >= 16;
+          // after its 17th A-scan a B-scan at the line rate never waits for a slot, and in a
+          // steady case nothing but the flush holds the port
+          same = (n + 1 < n_ascans) && ascan_bscan[n] >= 0 && ascan_bscan[n + 1] == ascan_bscan[n];
+          steady = case_steady && output_stalls == 0 && core_resets == 0 && n + 1 < n_ascans;
+          ready_watch = same || steady;
+          ready_enforce = steady;
+          if (same && line_period >= 1000 && n - bscan_first_ascan[ascan_bscan[n]] >= 16)
+            ready_enforce = 1'b1;
           ready_watch_ascan = n;
           ready_low = 0;
         end
@@ -585,6 +637,8 @@ module doppler_engine_tb;
         ready_watch = 1'b0;
       end else if (ascan_ready) begin
         ready_watch = 1'b0;
+        if (ready_enforce)
+          ready_low_checked = ready_low_checked + 1;
         if (ready_low > ready_low_max)
           ready_low_max = ready_low;
         if (ready_low < ready_low_min)
@@ -600,6 +654,14 @@ module doppler_engine_tb;
         end
       end
     end
+
+    // wait at a B-scan boundary, from beat 0 to beat 1 of its first A-scan
+    if (bscan_watch && core_low_edges > 0)
+      bscan_watch = 1'b0;
+    if (bscan_watch && !bscan_watch_done && !ascan_ready)
+      bscan_low = bscan_low + 1;
+    if (checks_on && vel_valid && !vel_ready && core_low_edges == 0)
+      output_stalls = output_stalls + 1;
 
     // output stability
     if (checks_on && prev_stall && core_low_edges == 0) begin
@@ -651,6 +713,8 @@ module doppler_engine_tb;
           end
         end
 
+        if (j == 0 && bscan_out_cycle[b] < 0)
+          bscan_out_cycle[b] = cycle;
         if (vel_last) begin
           bscan_done[b] = 1'b1;
           done_core_resets[b] = core_resets;
@@ -665,7 +729,53 @@ module doppler_engine_tb;
         vel_ptr = vel_ptr + 1;
       end
     end
+
+    if (bscan_watch && bscan_watch_done) begin
+      check_bscan_wait;
+      bscan_watch = 1'b0;
+      bscan_watch_done = 1'b0;
+    end
   end
+
+  // the entry copy of the B-scan before is taken at its first output beat
+  task check_bscan_wait;
+    integer b;
+    integer limit;
+    integer opened;
+    begin
+      b = bscan_watch_number;
+      if (checks_on && core_resets == 0 && bscan_watch_resets == 0 && own_core_resets == 0) begin
+        limit = (line_period >= LINE_RATE_PERIOD ? BSCAN_WAIT_LINE : BSCAN_WAIT_ANY) + output_stalls - bscan_watch_stalls;
+        bscan_waits = bscan_waits + 1;
+        if (bscan_low > bscan_wait_max)
+          bscan_wait_max = bscan_low;
+        if (bscan_low > limit) begin
+          $display("BENCH FAIL case %0s: ascan_ready low %0d cycles at the start of B-scan %0d, limit %0d, cycle %0d",
+                   loaded_name, bscan_low, b, limit, cycle);
+          error_seen;
+        end
+        if (case_steady && output_stalls == 0 && bscan_low != 0) begin
+          $display("BENCH FAIL case %0s: B-scan %0d waited %0d cycles for entry at the line rate, cycle %0d",
+                   loaded_name, b, bscan_low, cycle);
+          error_seen;
+        end
+        if (b > 0 && bscan_vel_beats[b - 1] > 0) begin
+          if (bscan_out_cycle[b - 1] < 0) begin
+            $display("BENCH FAIL case %0s: beat 1 of B-scan %0d taken before the first output beat of B-scan %0d, cycle %0d",
+                     loaded_name, b, b - 1, cycle);
+            error_seen;
+          end else begin
+            opened = bscan_out_cycle[b - 1] > bscan_watch_beat0 ? bscan_out_cycle[b - 1] : bscan_watch_beat0;
+            if (cycle - opened > ENTRY_DELAY) begin
+              $display("BENCH FAIL case %0s: beat 1 of B-scan %0d taken %0d cycles after B-scan %0d released it, cycle %0d",
+                       loaded_name, b, cycle - opened, b - 1, cycle);
+              error_seen;
+            end
+          end
+        end
+      end
+    end
+  endtask
 
   // ring-domain monitor
 
@@ -1416,6 +1526,12 @@ module doppler_engine_tb;
       ready_low_max = 0;
       ready_low_min = 1000000;
       ready_low_count = 0;
+      ready_low_checked = 0;
+      output_stalls = 0;
+      bscan_watch = 1'b0;
+      bscan_watch_done = 1'b0;
+      bscan_wait_max = 0;
+      bscan_waits = 0;
       rate_min = 1.0e9;
       rate_ascans = 0;
       unwrap_max = 0.0;
@@ -1428,6 +1544,7 @@ module doppler_engine_tb;
         ring_disturbed[b] = 1'b0;
         done_core_resets[b] = 0;
         done_ring_resets[b] = 0;
+        bscan_out_cycle[b] = -1;
       end
       for (b = 0; b < TABLES; b = b + 1)
         table_seq[b] = 0;
@@ -1570,8 +1687,13 @@ module doppler_engine_tb;
         $display("INFO case %0s: %0d beats checked, %0d skipped after resets, %0d flow tables checked, %0d skipped, %0d bench ring frames",
                  loaded_name, beats_checked, beats_skipped, tables_checked, tables_skipped, frames_sent);
         if (ready_low_count > 0)
-          $display("INFO ascan_ready low after the last beat of an A-scan: %0d to %0d cycles over %0d A-scans",
-                   ready_low_min, ready_low_max, ready_low_count);
+          $display("INFO ascan_ready low after the last beat of an A-scan: %0d to %0d cycles over %0d A-scans, %0d held to %0d",
+                   ready_low_min, ready_low_max, ready_low_count, ready_low_checked, READY_LIMIT);
+        if (bscan_waits > 0 && mode == 0) begin
+          $display("INFO ascan_ready low at most %0d cycles at %0d B-scan starts, %0d output stall cycles",
+                   bscan_wait_max, bscan_waits, output_stalls);
+          $display("FIGURE bscan_wait_cycles %0d", bscan_wait_max);
+        end
         if (n_tables > 0 && tables_checked == 0) begin
           $display("BENCH FAIL case %0s: no flow table was checked", loaded_name);
           error_seen;
@@ -1693,6 +1815,11 @@ module doppler_engine_tb;
         $display("FIGURE ascan_samples_per_cycle %0.4f", rate_min);
       if (unwrap_tiles > 0)
         $display("FIGURE unwrap_cycles_per_pixel %0.4f", unwrap_max);
+      if (unwrap_max > UNWRAP_BUDGET) begin
+        $display("BENCH FAIL a full tile took %0.4f cycles a pixel from its last input beat to its first output beat",
+                 unwrap_max);
+        error_seen;
+      end
       $display("INFO %0d A-scans timed, %0d full tiles timed", rate_ascans, unwrap_tiles);
     end
   endtask

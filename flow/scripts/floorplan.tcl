@@ -77,8 +77,8 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# pins of the macros sit on M4 tracks when the origin is on a multiple of 0.048
-# snapping goes inwards: ceil from the west and south edges, floor otherwise
+# origins snap inwards, to the site in x and to 0.048 um in y, which puts the
+# macro pins on M4 tracks
 proc snap {value step direction} {
   if {$direction eq "ceil"} {
     return [expr {$step * ceil($value / $step - 1e-6)}]

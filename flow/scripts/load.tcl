@@ -55,6 +55,18 @@ proc check_constraints {} {
   }
 }
 
+# cells the resizer may choose, with or without SLVT
+proc set_cell_choice {hold_slvt} {
+  set slvt [get_lib_cells */*_ASAP7_75t_SL]
+  if {$hold_slvt} {
+    set_dont_use $slvt
+  } else {
+    unset_dont_use $slvt
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
 proc check_supply {} {
   set unconnected 0
   foreach inst [[ord::get_db_block] getInsts] {

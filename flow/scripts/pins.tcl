@@ -1,14 +1,6 @@
 source flow/scripts/load.tcl
 open_stage $::env(FLOW_BUILD)/floorplan.odb
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set x0 [expr {[$core xMin] / double($dbu)}]
-set y0 [expr {[$core yMin] / double($dbu)}]
-set x1 [expr {[$core xMax] / double($dbu)}]
-set y1 [expr {[$core yMax] / double($dbu)}]
-
 proc macro_box {wrapper} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match "$wrapper\[./\]u_macro" [$inst getName]]} {
@@ -37,7 +29,8 @@ set_io_pin_constraint -region left:[expr {$delay_top + 2}]-[expr {$line_bottom -
 
 # velocity output and interrupt on the east edge, under the queue
 lassign [macro_box u_queue] queue_left queue_bottom - -
-set_io_pin_constraint -region right:[expr {$y0 + 2}]-[expr {$queue_bottom - 2}] \
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set_io_pin_constraint -region right:[expr {$core_bottom + 2}]-[expr {$queue_bottom - 2}] \
   -pin_names [port_names {vel_* irq}]
 
 # ring and scan on the south edge, under the tile banks and the unwrapper

@@ -5,6 +5,7 @@ set die_margin 1.08
 set site asap7sc7p5t
 set macro_halo 1.08
 set queue_strip 10.0
+# the channel between the bank columns also carries the ports of all four banks
 set unwrapper_min_width 15.0
 
 # pins

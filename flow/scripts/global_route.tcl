@@ -1,0 +1,42 @@
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+open_stage $::env(FLOW_BUILD)/hold.odb
+set_cell_choice 1
+
+# M8 and M9 carry only the power mesh
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/logs/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+if {$::env(REPAIR_TIMING)} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/logs/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+# diodes where the long nets need them, while the routes are still global
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+check_supply
+
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+save_stage grt

@@ -1,0 +1,29 @@
+source flow/scripts/load.tcl
+
+# scan_enable is left free here, so that hold repair sees the functional
+# paths, the chains, and the registers behind the clock gates, which shift
+# mode stops in the timer; the margin covers the step to extracted wires
+set ::env(SDC) flow/constraints/scan_free.sdc
+set ::clock_tree_built 1
+open_stage $::env(FLOW_BUILD)/stitched.odb
+check_constraints
+set_cell_choice 1
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+# scan_enable is constant in the earlier stages, so its net of every flop
+# gets its buffer tree only here
+repair_design
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+
+estimate_parasitics -placement
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+save_stage hold
