@@ -33,7 +33,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   RTL_FILES="$(RTL_FILES)" \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: synth floorplan global place cts stitch hold route gds views hist-report check-floorplan check-floorplan-bad early ci picture clean-flow
+.PHONY: synth floorplan global place cts stitch hold route gds views signoff hist-report check-floorplan check-floorplan-bad early ci picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -133,9 +133,68 @@ check-floorplan-bad: scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
 early: $(CHECK_ODB)
 	signoff run signoff/doppler_engine.toml --early $(CHECK_ODB)
 
+# the whole sign-off on the routed design, then the project's own checks;
+# RECORD=--record renews runs/signoff.csv
+RECORD ?=
+signoff: $(FLOW_BUILD)/final.gds views
+	signoff run signoff/doppler_engine.toml $(RECORD)
+	$(MAKE) hist-report scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
+	  clock-report clock-report-bad CLOCK_ODB=$(FLOW_BUILD)/final.odb
+
 ci:
 	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
 	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0
+
+# own checks: four-state reset, scan shift, clock trees
+OWN_CHECKS := build/own_checks
+CLOCK_ODB ?= $(FLOW_BUILD)/cts.odb
+
+.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad
+
+reset-xcheck: scripts/reset_xcheck.sh tb/reset_xcheck_tb.v
+	mkdir -p $(OWN_CHECKS)
+	scripts/reset_xcheck.sh > $(OWN_CHECKS)/reset_xcheck.log 2>&1 || (cat $(OWN_CHECKS)/reset_xcheck.log; exit 1)
+	grep "^reset xcheck:" $(OWN_CHECKS)/reset_xcheck.log
+
+# the check must find irq unknown when its reset is removed
+reset-xcheck-bad: scripts/reset_xcheck.sh tb/reset_xcheck_tb.v
+	mkdir -p $(OWN_CHECKS)
+	! RESET_XCHECK_WORK=$(OWN_CHECKS)/reset_xcheck_bad scripts/reset_xcheck.sh \
+	  tests/cases/irq_without_reset/irq_control.v > $(OWN_CHECKS)/reset_xcheck_bad.log 2>&1
+	grep -q "^  irq unknown at" $(OWN_CHECKS)/reset_xcheck_bad.log
+	grep -q "^reset xcheck: FAIL, [0-9]* unknown samples" $(OWN_CHECKS)/reset_xcheck_bad.log
+
+# the stitching stage writes the netlist and the chain list beside its database
+scan-shift: $(FLOW_BUILD)/stitched.odb scripts/scan_shift.py tb/scan/scan_shift_tb.v
+	mkdir -p $(OWN_CHECKS)
+	python3 scripts/scan_shift.py --netlist $(FLOW_BUILD)/stitched.v --chains $(FLOW_BUILD)/scan_chains.txt \
+	  --work $(OWN_CHECKS)/scan_shift > $(OWN_CHECKS)/scan_shift.log 2>&1 || (tail -n 40 $(OWN_CHECKS)/scan_shift.log; exit 1)
+	grep "^scan shift:" $(OWN_CHECKS)/scan_shift.log
+
+# the check must fail on a skipped link in chain 3 and a swapped pair in the list of chain 5
+scan-shift-bad: $(FLOW_BUILD)/stitched.odb scripts/scan_shift.py tb/scan/scan_shift_tb.v
+	mkdir -p $(OWN_CHECKS)/scan_shift_bad
+	python3 tests/cases/scan_chain_broken/break_chains.py $(FLOW_BUILD)/stitched.v $(FLOW_BUILD)/scan_chains.txt \
+	  $(OWN_CHECKS)/scan_shift_bad
+	! python3 scripts/scan_shift.py --netlist $(OWN_CHECKS)/scan_shift_bad/stitched.v \
+	  --chains $(OWN_CHECKS)/scan_shift_bad/scan_chains.txt --work $(OWN_CHECKS)/scan_shift_bad \
+	  > $(OWN_CHECKS)/scan_shift_bad.log 2>&1
+	grep -q "^chain 3: length .* [1-9][0-9]* mismatches" $(OWN_CHECKS)/scan_shift_bad.log
+	grep -q "^  chain 3: SI of .* comes from" $(OWN_CHECKS)/scan_shift_bad.log
+	grep -q "^  chain 5: SI of .* comes from" $(OWN_CHECKS)/scan_shift_bad.log
+	grep -q "^scan shift: FAIL" $(OWN_CHECKS)/scan_shift_bad.log
+
+clock-report: $(CLOCK_ODB) scripts/clock_report.tcl
+	mkdir -p $(OWN_CHECKS)
+	CHECK_INPUT=$(CLOCK_ODB) $(OPENROAD) -log $(OWN_CHECKS)/clock_report.log scripts/clock_report.tcl
+
+# the check must refuse ideal clocks rather than report them
+clock-report-bad: $(FLOW_BUILD)/placed.odb scripts/clock_report.tcl
+	mkdir -p $(OWN_CHECKS)
+	! CHECK_INPUT=$(FLOW_BUILD)/placed.odb $(OPENROAD) -log $(OWN_CHECKS)/clock_report_bad.log scripts/clock_report.tcl
+	grep -q "^FAIL tree_core_clk: 0 buffers" $(OWN_CHECKS)/clock_report_bad.log
+	grep -q "^FAIL tree_ring_clk: 0 buffers" $(OWN_CHECKS)/clock_report_bad.log
+	grep -q "^clock report: FAIL, no clock tree to measure" $(OWN_CHECKS)/clock_report_bad.log
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -119,3 +119,123 @@ resets          each reset alone in mid traffic, a sweep of core and ring resets
                 together at 100 ns, and an access in the first cycle after each
 twice           one line-buffer depth written with different data three times
 ==============  ================================================================
+
+Own checks
+----------
+
+Three scripts check what the sign-off command does not: that no control output
+is unknown after reset, that every scan chain shifts, and how well the clock
+trees are balanced. Each prints one PASS or FAIL line, exits non-zero on
+failure, and fails when an input is missing, a tool stops or a report line cannot
+be read. Each has a bad input on which it must fail.
+
+===================  ==========================================  ==================================
+Target               Input                                       Bad input (target with ``-bad``)
+===================  ==========================================  ==================================
+``reset-xcheck``     the RTL of ``design.json``                  ``irq_without_reset``
+``scan-shift``       ``stitched.v`` and ``scan_chains.txt``      ``scan_chain_broken``, made from
+                     from the scan stitching stage               the stitched netlist at check time
+``clock-report``     the database after clock tree synthesis     the placed database, which has
+                     (``CLOCK_ODB``, later the routed one)       ideal clocks
+===================  ==========================================  ==================================
+
+The bad inputs are kept in ``tests/cases/``.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_xcheck.sh`` simulates the RTL in Icarus with
+``tb/reset_xcheck_tb.v``, the memory models of ``tb/models/`` and a behavioural
+model of the clock-gate cell (``tb/models/ICGx1_ASAP7_75t_L.v``, for simulation
+only). Every register and memory word starts unknown. Both clocks run from time 0
+at their functional periods, and ``core_reset_n`` and ``ring_reset_n`` are held low
+together for 100 ns, the minimum length of the specification, and then released.
+The inputs stay idle: ``ascan_valid``, ``ring_in_valid`` and ``scan_enable`` are
+low, ``vel_ready`` is high, and every data and sideband input and ``scan_in`` is
+unknown. For 2.5 us after the release (2,654 core_clk and 250 ring_clk edges)
+every rising edge samples the outputs of its own clock:
+
+===========================================  ==========  ==================================
+Output                                       Clock       Must be 0 or 1
+===========================================  ==========  ==================================
+``ascan_ready``, ``vel_valid``, ``irq``      core_clk    at every edge
+``vel_first``, ``vel_last``                  core_clk    at every edge
+``scan_out`` (``scan_enable`` low)           core_clk    at every edge
+``ring_out_valid``                           ring_clk    at every edge
+``vel_phase``, ``vel_mask``                  core_clk    only while ``vel_valid`` is high
+``ring_out_data``                            ring_clk    only while ``ring_out_valid`` is high
+===========================================  ==========  ==================================
+
+Data ports may be unknown while their valid is low, because the interface does
+not define them then. Icarus takes an unknown ``if`` or ``case`` condition as
+false, so an unknown register that only steers a branch can go unseen here. The
+sign-off gate-level runs from random and all-ones starts cover that case. Each
+reset alone, resets in mid-traffic and the first access after a reset are in the
+bench's ``resets`` run. The bad input is ``irq_control.v`` with the reset of
+``irq`` removed, which ``reset-xcheck-bad`` puts in place of the design file and
+which must leave ``irq`` unknown.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.py`` checks the stitched netlist in two ways. The chain list
+has one block a chain, a line ``chain N clock CLOCK length L``, the flop
+instances from ``scan_in[N]`` to ``scan_out[N]`` one a line, and ``end``.
+
+The first is a walk through the netlist. Cell functions come from the Liberty
+files of the slow corner (LVT and SLVT), and in shift ``scan_enable`` is 1. From
+each flop's SI pin the walk goes back through buffers, inverters and gates whose
+other inputs are constant in shift, and must reach the flop before it in the list,
+or ``scan_in[N]`` for the first. ``scan_out[N]`` must come from the last flop in
+the same way. The walk also checks that every SE pin is driven from
+``scan_enable``, that every flop of chains 0 to 6 is clocked from core_clk and of
+chain 7 from ring_clk, and that every scan flop is on exactly one chain. It counts
+the inversions on the way, one for each SDFH flop, which has only QN, and one for
+each inverter, and gives each chain its polarity from scan_in to scan_out.
+
+The second is a zero-delay simulation in Icarus with ``tb/scan/scan_shift_tb.v``.
+Cell models are written by Yosys from the same Liberty files, clock gates use the
+model above, and the macros the models of ``tb/models/``. Both clocks run in
+phase at the shift period of 10 ns, the resets are released and the functional
+inputs held at 0. In shift every flop takes SI whatever its reset holds, so the
+reset synchronizers, which are on the chains too, cannot disturb the shift.
+With ``scan_enable`` high, every chain gets its own pseudo-random sequence for
+the length of the longest chain plus 256 cycles. Before each rising edge
+``scan_out[N]`` must equal the bit sent into ``scan_in[N]`` L cycles earlier,
+inverted when the polarity is 1, from the first cycle whose bit has passed the
+whole chain. ``scan_enable`` is then held low for 32 cycles while ``scan_in``
+changes, and every ``scan_out`` must be 0.
+
+The check does not cover capture, test patterns, or the timing of shift, which
+sign-off times in the shift mode. The bad input is written at check time by
+``scan_chain_broken/break_chains.py`` from the stitched netlist and chain list:
+in chain 3 one flop takes the scan input of the flop before it, which leaves that
+flop out, and in the list of chain 5 two neighbours change places.
+``scan-shift-bad`` expects the simulation to fail on chain 3 and the walk to fail
+on chains 3 and 5.
+
+Clock tree report
+~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` opens the database named by ``CHECK_INPUT`` with
+both corners, propagated clocks, and parasitics extracted from the routing where
+the database is routed, or estimated from placement otherwise. It walks each
+clock from its port through buffers, inverters and clock gates, and fails when
+the clock has no buffer, when a flop, macro or clock gate is reached without a
+buffer, when the clock reaches a pin that is not a clock pin, or when fewer than
+the seven macro clock pins are reached. Only then are delays reported, so that a
+database without a tree fails rather than reporting ideal figures.
+
+For each clock at the slow and the fast corner it reports the number of clock
+buffers, the smallest and largest insertion delay (the late arrival of the rising
+edge) at flop clock pins and at macro clock pins, and the register-to-register
+skew, the largest minus the smallest insertion delay over every flop and macro
+of the clock. The skew must not exceed 10% of the period: 94.1 ps for core_clk
+and 1,000 ps for ring_clk, at both corners. The worst setup skew between related
+pins from OpenSTA is printed too, but not held to the limit, because it also
+counts the enable check of each clock gate, whose clock pin sits above its flops
+by design.
+
+Clock slew, the skew of the registers at the ports and all slack are checked by
+sign-off and not here. The bad input is the placed database, whose clocks are
+still ideal nets and which must fail because there is no tree.

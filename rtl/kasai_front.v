@@ -82,7 +82,7 @@ module kasai_front (
 
   // line buffer and sample alignment
   wire [47:0] current_samples;
-  wire [47:0] previous_samples;
+  wire [71:0] previous_digits;
 
   line_buffer_control u_line_buffer_control (
     .clk(clk),
@@ -98,7 +98,7 @@ module kasai_front (
     .line_buffer_write_data(line_buffer_write_data),
     .line_buffer_read_data(line_buffer_read_data),
     .current_samples(current_samples),
-    .previous_samples(previous_samples)
+    .previous_digits(previous_digits)
   );
 
   // products of the even and odd depth of each beat
@@ -114,7 +114,7 @@ module kasai_front (
     .operand_valid(data_valid[4]),
     .product_valid(data_valid[5]),
     .current(current_samples[23:0]),
-    .previous(previous_samples[23:0]),
+    .previous_digits(previous_digits[35:0]),
     .product_re(even_re),
     .product_im(even_im)
   );
@@ -126,7 +126,7 @@ module kasai_front (
     .operand_valid(data_valid[4]),
     .product_valid(data_valid[5]),
     .current(current_samples[47:24]),
-    .previous(previous_samples[47:24]),
+    .previous_digits(previous_digits[71:36]),
     .product_re(odd_re),
     .product_im(odd_im)
   );
@@ -155,8 +155,12 @@ module kasai_front (
   // lane 0 pairs depths 2b and 2b+1, lane 1 pairs 2b+1 and 2b+2
   wire signed [19:0] window_re_0;
   wire signed [19:0] window_im_0;
+  wire [3:0] select_x_0;
+  wire [3:0] select_y_0;
   wire signed [19:0] window_re_1;
   wire signed [19:0] window_im_1;
+  wire [3:0] select_x_1;
+  wire [3:0] select_y_1;
 
   kasai_window u_window_0 (
     .clk(clk),
@@ -169,7 +173,9 @@ module kasai_front (
     .second_re(last_odd_re),
     .second_im(last_odd_im),
     .window_re(window_re_0),
-    .window_im(window_im_0)
+    .window_im(window_im_0),
+    .select_x(select_x_0),
+    .select_y(select_y_0)
   );
 
   kasai_window u_window_1 (
@@ -183,7 +189,9 @@ module kasai_front (
     .second_re(even_re),
     .second_im(even_im),
     .window_re(window_re_1),
-    .window_im(window_im_1)
+    .window_im(window_im_1),
+    .select_x(select_x_1),
+    .select_y(select_y_1)
   );
 
   // phase and magnitude code of each lane
@@ -194,6 +202,8 @@ module kasai_front (
     .stage_load(data_valid[21:8]),
     .window_re(window_re_0),
     .window_im(window_im_0),
+    .select_x(select_x_0),
+    .select_y(select_y_0),
     .phase(px_phase0),
     .code(px_code0)
   );
@@ -205,6 +215,8 @@ module kasai_front (
     .stage_load(data_valid[21:8]),
     .window_re(window_re_1),
     .window_im(window_im_1),
+    .select_x(select_x_1),
+    .select_y(select_y_1),
     .phase(px_phase1),
     .code(px_code1)
   );

@@ -9,7 +9,9 @@ module kasai_window (
   input  wire signed [16:0] second_re,
   input  wire signed [16:0] second_im,
   output reg  signed [19:0] window_re,
-  output reg  signed [19:0] window_im
+  output reg  signed [19:0] window_im,
+  output reg         [3:0]  select_x,
+  output reg         [3:0]  select_y
 );
 
   // sums of two adjacent depths, kept as sums of four
@@ -55,9 +57,21 @@ module kasai_window (
     .gated_clk(sum_clock)
   );
 
+  wire signed [19:0] sum_re = quad_re_0 + quad_re_2;
+  wire signed [19:0] sum_im = quad_im_0 + quad_im_2;
+
+  // One-hot picks among the CORDIC's four first sums, by the quadrant of X + jY. They are
+  // registered here so that the first CORDIC stage does not decode the sign bits itself.
+  wire left = sum_re[19];
+  wire im_negative = sum_im[19];
+  wire im_positive = ~sum_im[19] & (|sum_im);
+  wire negate_re = left ? im_positive : ~im_negative;
+
   always @(posedge sum_clock) begin
-    window_re <= quad_re_0 + quad_re_2;
-    window_im <= quad_im_0 + quad_im_2;
+    window_re <= sum_re;
+    window_im <= sum_im;
+    select_x <= {left & im_negative, left & ~im_negative, ~left & im_negative, ~left & ~im_negative};
+    select_y <= {left & negate_re, left & ~negate_re, ~left & negate_re, ~left & ~negate_re};
   end
 
 endmodule

@@ -12,7 +12,7 @@ module line_buffer_control (
   output wire [127:0] line_buffer_write_data,
   input  wire [127:0] line_buffer_read_data,
   output reg  [47:0]  current_samples,
-  output reg  [47:0]  previous_samples
+  output reg  [71:0]  previous_digits
 );
 
   // one read on the even beat and one write on the odd beat of each word
@@ -85,7 +85,9 @@ module line_buffer_control (
     delay_odd_3 <= delay_odd_2;
   end
 
-  // aligned pair of samples, registered away from the macro
+  // aligned pair of samples, registered away from the macro, with the previous
+  // sample already in radix-4 Booth digits for the multipliers
+  wire [47:0] previous_samples = delay_odd_3 ? line_buffer_read_data[95:48] : line_buffer_read_data[47:0];
   wire align_clock;
 
   clock_gate u_align_gate (
@@ -97,7 +99,27 @@ module line_buffer_control (
 
   always @(posedge align_clock) begin
     current_samples <= delay_sample_3;
-    previous_samples <= delay_odd_3 ? line_buffer_read_data[95:48] : line_buffer_read_data[47:0];
+    previous_digits <= {booth_digits(previous_samples[47:36]), booth_digits(previous_samples[35:24]),
+                        booth_digits(previous_samples[23:12]), booth_digits(previous_samples[11:0])};
   end
+
+  // six digits of {negative, double, single}, from bit pairs with the bit below
+  function [17:0] booth_digits;
+    input [11:0] value;
+    reg [12:0] bits;
+    integer digit;
+    begin
+      bits = {value, 1'b0};
+      for (digit = 0; digit < 6; digit = digit + 1) begin
+        case (bits[2 * digit +: 3])
+          3'b001, 3'b010: booth_digits[3 * digit +: 3] = 3'b001;
+          3'b011: booth_digits[3 * digit +: 3] = 3'b010;
+          3'b100: booth_digits[3 * digit +: 3] = 3'b110;
+          3'b101, 3'b110: booth_digits[3 * digit +: 3] = 3'b101;
+          default: booth_digits[3 * digit +: 3] = 3'b000;
+        endcase
+      end
+    end
+  endfunction
 
 endmodule

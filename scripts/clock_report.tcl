@@ -1,0 +1,214 @@
+source flow/scripts/load.tcl
+
+# register-to-register skew limit, as a share of each clock's period
+set skew_share 0.10
+set macro_count 7
+
+set input $::env(CHECK_INPUT)
+if {![file exists $input]} {
+  puts "clock report: FAIL, missing $input"
+  exit 1
+}
+read_libraries
+read_db $input
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics from the routed wires where there are any, else from placement
+set clock_net [[$block findBTerm core_clk] getNet]
+if {[$clock_net getWire] ne "NULL"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file mkdir build/own_checks
+  set spef build/own_checks/clock_report.spef
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "clock report on $input, parasitics $parasitics"
+
+set failures 0
+proc result {name passed detail} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+# walk each clock from its port through buffers, inverters and clock gates
+# to its sinks
+proc walk_clock {port} {
+  set buffers 0
+  set flops {}
+  set macros {}
+  set gates 0
+  set unbuffered 0
+  set others {}
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock]} {
+        lappend macros $iterm
+        set sink 1
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+        incr buffers
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}]]
+        }
+        set sink 0
+      } elseif {[string match ICG* $name]} {
+        incr gates
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $depth]
+        }
+        set sink 1
+      } elseif {[regexp {^(SDF|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+        set sink 1
+      } else {
+        lappend others "[$inst getName]/[[$iterm getMTerm] getName]"
+        set sink 0
+      }
+      if {$sink && $depth == 0} {
+        incr unbuffered
+      }
+    }
+  }
+  return [list $buffers $flops $macros $gates $unbuffered $others]
+}
+
+# late rise arrival at each clock pin, at one corner
+proc arrival_range {pins corner} {
+  set smallest ""
+  set largest ""
+  foreach pin $pins {
+    utl::redirectStringBegin
+    report_arrival -scene $corner -digits 3 $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp {\([^ ]+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text - - late]} {
+      error "no rise arrival at [get_full_name $pin]: $text"
+    }
+    if {$smallest eq "" || $late < [lindex $smallest 0]} {
+      set smallest [list $late [get_full_name $pin]]
+    }
+    if {$largest eq "" || $late > [lindex $largest 0]} {
+      set largest [list $late [get_full_name $pin]]
+    }
+  }
+  return [list $smallest $largest]
+}
+
+# worst setup skew between related clock pins, without the uncertainty
+proc related_skew {corner} {
+  utl::redirectStringBegin
+  report_clock_skew -setup -scenes $corner -digits 3
+  set text [utl::redirectStringEnd]
+  set skews [dict create]
+  set pins [dict create]
+  set clock ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+)$} $line - clock]} {
+      set parts 0.0
+    } elseif {[regexp {^\s*(-?[0-9.]+) (source latency|target latency|CRPR) ?(\S*)} $line - value kind pin]} {
+      set parts [expr {$parts + $value}]
+      if {$kind ne "CRPR"} {
+        dict set pins $clock $kind $pin
+      }
+    } elseif {[regexp {^\s*(-?[0-9.]+) clock uncertainty$} $line - value]} {
+      set uncertainty $value
+    } elseif {[regexp {^\s*(-?[0-9.]+) setup skew$} $line - total]} {
+      if {abs($parts + $uncertainty - $total) > 0.01} {
+        error "report_clock_skew: parts of $clock do not add up to $total"
+      }
+      dict set skews $clock [list $parts [dict get $pins $clock "source latency"] [dict get $pins $clock "target latency"]]
+    } elseif {[string trim $line] ne "" && ![regexp {^-+$} [string trim $line]]} {
+      error "report_clock_skew: unparsed line '$line'"
+    }
+  }
+  return $skews
+}
+
+# the tree, from the database
+set macros_reached 0
+foreach clock {core_clk ring_clk} {
+  lassign [walk_clock $clock] buffers flops macros gates unbuffered others
+  incr macros_reached [llength $macros]
+  set sinks [expr {[llength $flops] + [llength $macros] + $gates}]
+  puts [format "%s: %d clock buffers, %d flops, %d macros, %d clock gates" $clock $buffers [llength $flops] [llength $macros] $gates]
+  result tree_$clock [expr {$buffers > 0 && $unbuffered == 0 && [llength $flops] > 0}] \
+    "$buffers buffers, $unbuffered of $sinks sinks reached from the port without a buffer"
+  result clock_loads_$clock [expr {[llength $others] == 0}] \
+    "[llength $others] pins other than clock pins [lrange $others 0 3]"
+}
+result macro_clocks [expr {$macros_reached == $macro_count}] "$macros_reached of $macro_count macro clock pins on a clock tree"
+
+# timing of the tree, only where there is one
+if {$failures > 0} {
+  puts "clock report: FAIL, no clock tree to measure"
+  exit 1
+}
+# skew: the spread of insertion delay over every flop and macro of a clock;
+# report_clock_skew also takes the clock gates' enable checks, whose clock
+# pins sit above their flops by design, so its figure is shown but not held
+foreach corner {slow fast} {
+  set setup_skews [related_skew $corner]
+  foreach clock {core_clk ring_clk} {
+    set flops {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[$master isBlock]} {
+        lappend macros $pin
+      } elseif {![string match ICG* [$master getName]]} {
+        lappend flops $pin
+      }
+    }
+    lassign [arrival_range $flops $corner] low high
+    puts [format "%s %s flops:  insertion %.1f to %.1f ps (%s, %s)" $clock $corner \
+      [lindex $low 0] [lindex $high 0] [lindex $low 1] [lindex $high 1]]
+    if {[llength $macros] > 0} {
+      lassign [arrival_range $macros $corner] macro_low macro_high
+      puts [format "%s %s macros: insertion %.1f to %.1f ps (%s, %s)" $clock $corner \
+        [lindex $macro_low 0] [lindex $macro_high 0] [lindex $macro_low 1] [lindex $macro_high 1]]
+      if {[lindex $macro_low 0] < [lindex $low 0]} {
+        set low $macro_low
+      }
+      if {[lindex $macro_high 0] > [lindex $high 0]} {
+        set high $macro_high
+      }
+    }
+    if {![dict exists $setup_skews $clock]} {
+      result skew_${clock}_$corner 0 "report_clock_skew gives no skew"
+      continue
+    }
+    lassign [dict get $setup_skews $clock] related from to
+    puts [format "%s %s related pins: %.1f ps from %s to %s" $clock $corner $related $from $to]
+    set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+    set limit [expr {$skew_share * [get_property [get_clocks $clock] period]}]
+    result skew_${clock}_$corner [expr {$skew <= $limit}] \
+      [format "register to register %.1f ps, limit %.1f ps" $skew $limit]
+  }
+}
+
+if {$failures > 0} {
+  puts "clock report: FAIL, $failures failed"
+  exit 1
+}
+puts "clock report: PASS"
