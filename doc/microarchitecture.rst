@@ -154,30 +154,107 @@ through eight multiplexers of eight groups.
 Kasai front end
 ---------------
 
-Each lane's complex product takes two stages: eight partial products of 12 by 6
-or 7 bits, then their sum truncated to 17 bits. The windows are built from pair
-sums and sums of four. Each CORDIC runs one iteration a stage: the half-plane
-turn with iteration 0, iterations 1 to 12, and iteration 13 with the phase
-rounding and the magnitude code. The CORDIC's x and y are 20 bits wide; the
-largest window magnitude (431,700) fits, so the results equal those of the
-22-bit arithmetic in the specification. Four flush beats (beats 512 to 515) end
-each A-scan inside the 12-cycle gap, since lane 1's window at depth 1,023 reaches
-depth 1,030. Every stage has its own clock gate, opened by its valid bit.
+The front end is a pipeline of 22 register stages after the input register,
+ending at the pair stream, and every stage has its own clock gate, opened by its
+valid bit. Four flush beats (beats 512 to 515) end each A-scan inside the
+12-cycle gap, since lane 1's window at depth 1,023 reaches depth 1,030.
+
+==========  ===================================================================
+Stage       Work
+==========  ===================================================================
+1 to 3      current samples wait for the line-buffer read
+4           read data aligned with the current samples, previous sample
+            recoded into radix-4 Booth digits {negative, double, single}
+5           13 Booth rows each for re and im, reduced to a carry-save pair
+6           carry-propagate sum, bits 24 to 8 kept as the 17-bit product
+7           pair sums and sums of four
+8           eight-depth window X, Y and its one-hot quadrant selects
+9           half-plane turn with iteration 0
+10 to 21    CORDIC iterations 1 to 12, one a stage
+22          iteration 13 with the phase rounding and the magnitude code
+==========  ===================================================================
+
+Each real product has six Booth rows, and the Ic Qp product of im is subtracted
+by negating its digits. A row is stored as its inverted sign bit over its low 12
+bits, with its negate bit in the free low position of the next row. A constant
+row (0x1556000) returns the sign weights and also takes the two last negate
+bits. Five levels of three-to-two compressors reduce the 13 rows to two before
+the stage register.
+
+The turn and iteration 0 give x = \|X\| + \|Y\| and y = (+-Y) + (+-X), so the first
+CORDIC stage forms X + Y, X - Y, Y - X and -X - Y and picks x and y among them
+with the selects registered in stage 8. In iterations 1 to 12 both results of
+each add-subtract are formed and the sign of y picks one, so the sign drives
+only the final multiplexers. Iteration 13 adds one to x or nothing, so the
+magnitude code compares x with the thresholds 2\ :sup:`k` - 1 and needs no carry
+chain. Its angle step of one count is folded into the phase rounding.
+
+The CORDIC's registers are only as wide as the arithmetic needs, and the results
+are bit-exact against the 22-bit arithmetic of the specification. A windowed
+product has a magnitude of at most 32,768 plus the truncation, so the window
+magnitude is at most 262,156. x never decreases and ends near 1.647 times that,
+so it stays below 432,000 and is held in 19 bits without a sign. Each truncating
+shift adds less than one to the bound of the exact rotation, so after iteration
+i - 1
+
+.. code-block:: text
+
+   |y| <= x / 2^(i-1) + (i - 1) < 2^(20 - i)      for i = 1 to 13
+
+and y entering iteration i is a (21 - i)-bit signed value, one bit narrower at
+each stage.
+
+==========  ===========  ==========================================================
+Iteration   y (bits)     x update
+==========  ===========  ==========================================================
+i, 1 to 9   21 - i       \|y >>> i\| of 20 - 2i bits into the low bits, and a carry
+                         into the upper bits
+10 to 13    11 to 8      one when y is negative
+==========  ===========  ==========================================================
 
 Unwrapper
 ---------
 
-A pop can start every two cycles. The level select for pop *n* runs before pop
-*n* - 1's pushes are appended, which gives the eligibility rule of the
-specification. Each quality level has three interleaved chains, each with its
-head entry in flip-flops, because a chain refills only once in five cycles
-through the queue's registered ports. Free slots form a list linked through the
-``next`` field, with a count of never-used slots, so nothing is initialized at
-reset. A 12-line cache of tile words serves the neighbour checks; words are
-fetched for the next two heads of the top level, for each pop's first push and
-for the next word down a column. A push sets only the queued bit and keeps the
-quality bits; the turn count is written when the pixel is popped, from the value
-that its entry carries. The tile's final bank contents equal the specification's.
-When the flood ends, dirty words are written back and the resume scan runs; the
-scan also advances on idle bank cycles during the flood. ``doc/unwrap_trace.txt``
-is the cycle trace of this structure, written by ``model/unwrap_trace.py``.
+A pop can start every two cycles and passes four stages. Pop *n* is selected
+before pop *n* - 1's pushes are appended, which gives the eligibility rule of the
+specification, and all of pop *n* - 2's pushes are appended by then.
+
+=========  ==========================================================================
+Stage      Work
+=========  ==========================================================================
+Select     highest eligible level, then that level's next head, which is chosen
+           among its three chains ahead of the level
+Tag        cache lookup of the pop's words, in two places with the older first
+Line       neighbour state and own phase read from the cache, candidates, push
+           order, and the step of the turn count
+Check      marks, turn count and status counts in the first cycle, then one pair of
+           appends a cycle from a registered append command
+=========  ==========================================================================
+
+Each quality level has three interleaved chains, each with its head entry in
+flip-flops, because a chain refills only once in five cycles through the queue's
+registered ports. The select uses no counts. A level holds entries when one of its
+chains does, and a flag per level, set as each pop reaches the check stage,
+records whether the level held entries older than that pop's pushes. Each chain
+also keeps a flag for a tail that is the only entry past the head and a flag for
+a write of its first entry in the macro that still waits in the write buffer, so
+a refill is chosen without comparing slots. The write buffer is a ring of ten
+entries. Free slots form a list linked through the ``next`` field, with a count
+of never-used slots, so nothing is initialized at reset.
+
+A 12-line cache of tile words serves the neighbour checks. Words are fetched for
+the next two heads of the top level, for each pop's first push and for the next
+word down a column. The look-ahead is a register that steps on with a pop from the
+top level and takes a refill's entry as it lands. Each line holds an open bit for
+every pixel, set when the pixel is unqueued and at or above the floor, so a
+candidate needs no compare after the read. Victims are chosen a cycle ahead, and
+one that a lookup hits in the cycle of its use waits. A dirty victim's word is
+copied to the write-back register in the next cycle, and that word is not fetched
+again until it has been written.
+
+A push sets only the queued bit and keeps the quality bits; the turn count is
+written when the pixel is popped, from the value that its entry carries. The
+tile's final bank contents equal the specification's. When the flood ends, dirty
+words are written back and the resume scan runs. The scan also advances on idle
+bank cycles during the flood. The cycle trace of this structure is written by
+``model/unwrap_trace.py``.

@@ -13,6 +13,8 @@ LEVELS = 8
 QUEUE_ENTRIES = 2048
 LINES = 12
 HINTS = 2
+PUSH_HINT_DELAY = 1
+STREAM_HINT_DELAY = 2
 HEAD_LOOKAHEAD = 2
 TAG_DEPTH = 2
 CHAINS = 3
@@ -127,7 +129,13 @@ class Unwrapper:
         self.held = set()
         self.bank_returns = []
         self.hints = []
+        self.hint_queue = []
         self.head_turn = 0
+        self.look = []
+        self.look_level = None
+        self.look_side = 0
+        self.look_popped = False
+        self.appended_chains = set()
 
         self.stage_s_last = None
         self.stage_t = []
@@ -194,10 +202,12 @@ class Unwrapper:
         return chain.head is not None or chain.inflight is not None or chain.rest > 0
 
     def append(self, level, entry):
-        chain = self.chains[CHAINS * level + self.push_side[level]]
+        index = CHAINS * level + self.push_side[level]
+        chain = self.chains[index]
         self.push_side[level] = (self.push_side[level] + 1) % CHAINS
         if not self.needs_slot(chain):
             chain.head = entry
+            self.appended_chains.add(index)
         else:
             slot = self.take_slot()
             if chain.rest == 0:
@@ -227,18 +237,29 @@ class Unwrapper:
             chain.rest = 0
             self.free_slot(slot)
 
-    def top_heads(self):
-        """the next two heads of the highest level that holds entries"""
+    def top_level(self):
         levels = [level for level in range(LEVELS) if self.counts[level]]
-        if not levels:
-            return []
-        level = max(levels)
-        heads = []
+        return max(levels) if levels else None
+
+    def look_start(self):
+        """the look-ahead register is formed from the state at the start of a cycle"""
+        self.look_level = self.top_level()
+        self.look_side = self.pop_side[self.look_level] if self.look_level is not None else 0
+        self.look_popped = False
+        self.appended_chains = set()
+
+    def look_end(self):
+        """the next two heads of that level, stepped on by a pop from it and refreshed by
+        refills that land; heads that appends filled in the cycle are seen a cycle later"""
+        self.look = []
+        if self.look_level is None:
+            return
+        side = self.look_side + (1 if self.look_popped else 0)
         for step in range(HEAD_LOOKAHEAD):
-            head = self.chains[CHAINS * level + (self.pop_side[level] + step) % CHAINS].head
-            if head is not None:
-                heads.append(head)
-        return heads
+            index = CHAINS * self.look_level + (side + step) % CHAINS
+            head = self.chains[index].head
+            if head is not None and index not in self.appended_chains:
+                self.look.append(head)
 
     # word cache
 
@@ -252,14 +273,19 @@ class Unwrapper:
         index = self.find(word)
         return index is not None and not self.lines[index].pending and self.lines[index].arrival <= self.cycle
 
-    def hint(self, column, depth):
-        if len(self.hints) == HINTS:
-            self.hints.pop(0)
-        self.hints.append((column, depth))
+    def hint(self, column, depth, delay):
+        self.hint_queue.append((self.cycle + delay, column, depth))
+
+    def hints_arrive(self):
+        for item in [h for h in self.hint_queue if h[0] <= self.cycle]:
+            self.hint_queue.remove(item)
+            if len(self.hints) == HINTS:
+                self.hints.pop(0)
+            self.hints.append(item[1:])
 
     def lookups(self):
         """port A: the tag stage's words, else a head; port B: the newest hint, else a head"""
-        heads = self.top_heads()
+        heads = self.look
         groups = []
         waiting = [pop for pop in self.stage_t if not pop.found]
         if waiting:
@@ -352,7 +378,7 @@ class Unwrapper:
                 line.dirty = True
                 self.fresh[quality] += 1
             if pushes:
-                self.hint(pushes[0][0], pushes[0][1])
+                self.hint(pushes[0][0], pushes[0][1], PUSH_HINT_DELAY)
             pop.pushes = pushes + [None]
         elif not self.append_ready(pop.pushes[:-1]):
             return False
@@ -378,6 +404,8 @@ class Unwrapper:
         chain.head = None
         self.counts[level] -= 1
         self.pop_side[level] = (self.pop_side[level] + 1) % CHAINS
+        if level == self.look_level:
+            self.look_popped = True
         self.settle(chain)
         self.stage_t.append(Pop(entry))
         before = self.stage_s_last
@@ -385,7 +413,7 @@ class Unwrapper:
         if before is not None and before[0] == entry[0] and abs(before[1] - entry[1]) == 1:
             ahead = (entry[1] & ~7) + (12 if entry[1] > before[1] else -4)
             if 0 <= ahead < BAND:
-                self.hint(entry[0], ahead)
+                self.hint(entry[0], ahead, STREAM_HINT_DELAY)
         self.stats['pops'] += 1
         return 'popped'
 
@@ -408,7 +436,7 @@ class Unwrapper:
         if self.stage_t:
             pop = self.stage_t[0]
             words = needed_words(pop.entry[0], pop.entry[1], self.width)
-            if all(self.ready(w) for w in words) and not line_busy and (not check_busy or check_done):
+            if all(self.ready(w) for w in words) and not line_busy:
                 self.stage_l = self.stage_t.pop(0)
             elif not all(self.ready(w) for w in words):
                 self.stats['wait_words'] += 1
@@ -600,6 +628,8 @@ class Unwrapper:
     def step(self):
         self.bank_busy = set()
         self.queue_busy = False
+        self.look_start()
+        self.hints_arrive()
         self.held = set(self.write_backs)
         for side in list(self.write_backs):
             bank, address, data = self.write_backs.pop(side)
@@ -627,6 +657,7 @@ class Unwrapper:
             elif result == 'done':
                 self.phase = 'done'
         self.queue_arrivals()
+        self.look_end()
         self.cycle += 1
 
     def run(self, limit=200000):
@@ -733,6 +764,8 @@ def main():
     print(f'Word cache of {LINES} lines, {HINTS}-entry hint stack, look-ahead over the next {HEAD_LOOKAHEAD} heads of the top level,')
     print(f'{CHAINS} interleaved chains a level, each with its head in flops, {WRITE_QUEUE}-entry queue write buffer,')
     print(f'{SLOT_BUFFER}-slot buffer. Bank and queue reads return {BANK_LATENCY} cycles after the decision.')
+    print(f'A push hint is usable {PUSH_HINT_DELAY} cycle after its check, a stream hint {STREAM_HINT_DELAY} cycles after its selection,')
+    print('and the look-ahead is a register that follows pops and refills at once and appends a cycle later.')
     print()
     for name, text, _, _, _, _ in cases:
         print(f'{name:18s} {text}')

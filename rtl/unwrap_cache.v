@@ -2,15 +2,16 @@ module unwrap_cache (
   input  wire         clk,
   input  wire         core_rst,
   input  wire         clear,
-  input  wire [4:0]   width,
 
   input  wire         lookup_a_valid,
-  input  wire [11:0]  lookup_a_pixel,
+  input  wire [39:0]  lookup_a_words,
   input  wire         lookup_b_valid,
-  input  wire [11:0]  lookup_b_pixel,
+  input  wire [39:0]  lookup_b_words,
   output wire         lookup_a_found,
-  output wire [15:0]  lookup_a_lines,
+  output wire         lookup_a_ready,
+  output wire [47:0]  lookup_a_lines,
 
+  input  wire [7:0]   floor_ok,
   input  wire [11:0]  protect,
   input  wire [1:0]   side_free,
   input  wire         flush,
@@ -36,23 +37,30 @@ module unwrap_cache (
   output wire [11:0]  line_ready,
 
   input  wire         mark_enable,
-  input  wire [3:0]   mark_valid,
-  input  wire [15:0]  mark_line,
-  input  wire [11:0]  mark_lane,
-  input  wire [3:0]   own_line,
-  input  wire [2:0]   own_lane,
-  input  wire [2:0]   own_turns,
+  input  wire [11:0]  mark_own,
+  input  wire [7:0]   mark_lane,
+  input  wire [2:0]   mark_turns,
+  input  wire [11:0]  mark_up,
+  input  wire [7:0]   mark_up_lane,
+  input  wire [11:0]  mark_down,
+  input  wire [7:0]   mark_down_lane,
+  input  wire [11:0]  mark_left,
+  input  wire [11:0]  mark_right,
 
-  input  wire [3:0]   read_own,
-  input  wire [3:0]   read_vertical,
-  input  wire [3:0]   read_left,
-  input  wire [3:0]   read_right,
-  input  wire [2:0]   read_lane,
-  output wire [3:0]   nibble_up,
-  output wire [3:0]   nibble_down,
-  output wire [3:0]   nibble_left,
-  output wire [3:0]   nibble_right,
-  output wire [11:0]  own_phase
+  input  wire [11:0]  read_own,
+  input  wire [7:0]   read_lane,
+  input  wire [11:0]  read_up,
+  input  wire [7:0]   read_up_lane,
+  input  wire [11:0]  read_down,
+  input  wire [7:0]   read_down_lane,
+  input  wire [11:0]  read_left,
+  input  wire [11:0]  read_right,
+  output reg  [3:0]   nibble_up,
+  output reg  [3:0]   nibble_down,
+  output reg  [3:0]   nibble_left,
+  output reg  [3:0]   nibble_right,
+  output reg  [3:0]   open_now,
+  output reg  [11:0]  own_phase
 );
 
   // twelve lines of one bank word each, tag {tile column, word}
@@ -62,38 +70,30 @@ module unwrap_cache (
   reg [11:0]  dirty;
   reg [11:0]  used;
   reg [127:0] data [0:11];
+
+  // a pixel is open when it is not queued and its quality is at least the floor
+  reg [7:0]   open [0:11];
   reg [3:0]   pointer;
 
-  // the words a pop needs: own, across the word edge, left and right
-  function automatic [39:0] words_of;
-    input [11:0] pixel;
-    input [4:0]  limit;
-    reg [3:0] column;
-    reg [4:0] word;
-    reg [2:0] lane;
-    reg       up;
-    reg       down;
-    begin
-      column = pixel[11:8];
-      word = pixel[7:3];
-      lane = pixel[2:0];
-      up = (lane == 3'd0) & (word != 5'd0);
-      down = (lane == 3'd7) & (word != 5'd31);
-      words_of[9:0] = {1'b1, column, word};
-      words_of[19:10] = {up | down, column, up ? word - 5'd1 : word + 5'd1};
-      words_of[29:20] = {column != 4'd0, column - 4'd1, word};
-      words_of[39:30] = {{1'b0, column} + 5'd1 < limit, column + 4'd1, word};
-    end
-  endfunction
+  wire [11:0] present = valid | pending;
 
-  wire [39:0] words_a = words_of(lookup_a_pixel, width);
-  wire [39:0] words_b = words_of(lookup_b_pixel, width);
+  assign line_ready = valid
+                    | ({11'd0, fill_valid[0]} << fill_line0)
+                    | ({11'd0, fill_valid[1]} << fill_line1);
+
+  // a dirty victim's word is captured in the next cycle, while the line still holds it
+  reg        capture_pending;
+  reg [3:0]  capture_index;
+  reg [8:0]  capture_tag;
 
   reg [11:0] hit_a [0:3];
   reg [11:0] hit_b [0:3];
+  reg [3:0]  needed_a;
+  reg [3:0]  needed_b;
   reg [3:0]  found_a;
-  reg [3:0]  found_b;
-  reg [3:0]  index_a [0:3];
+  reg [3:0]  ready_a;
+  reg [3:0]  miss_a;
+  reg [3:0]  miss_b;
   reg [11:0] hits;
 
   always @* begin : tag_match
@@ -101,57 +101,105 @@ module unwrap_cache (
     integer j;
     hits = 12'd0;
     for (j = 0; j < 4; j = j + 1) begin
-      index_a[j] = 4'd0;
+      needed_a[j] = lookup_a_words[10 * j + 9];
+      needed_b[j] = lookup_b_words[10 * j + 9];
       for (i = 0; i < 12; i = i + 1) begin
-        hit_a[j][i] = (valid[i] | pending[i]) & (tag[i] == words_a[10 * j +: 9]);
-        hit_b[j][i] = (valid[i] | pending[i]) & (tag[i] == words_b[10 * j +: 9]);
-        if (hit_a[j][i])
-          index_a[j] = i;
+        hit_a[j][i] = needed_a[j] & present[i] & (tag[i] == lookup_a_words[10 * j +: 9]);
+        hit_b[j][i] = needed_b[j] & present[i] & (tag[i] == lookup_b_words[10 * j +: 9]);
       end
-      found_a[j] = ~words_a[10 * j + 9] | (|hit_a[j]);
-      found_b[j] = ~words_b[10 * j + 9] | (|hit_b[j]);
-      if (lookup_a_valid && words_a[10 * j + 9])
+      found_a[j] = ~needed_a[j] | (|hit_a[j]);
+      // a word that is still to be copied out for its write-back is not fetched yet
+      ready_a[j] = ~needed_a[j] | (|(hit_a[j] & line_ready));
+      miss_a[j] = lookup_a_valid & needed_a[j] & ~(|hit_a[j]) & ~(capture_pending & (capture_tag == lookup_a_words[10 * j +: 9]));
+      miss_b[j] = lookup_b_valid & needed_b[j] & ~(|hit_b[j]) & ~(capture_pending & (capture_tag == lookup_b_words[10 * j +: 9]));
+      if (lookup_a_valid)
         hits = hits | hit_a[j];
-      if (lookup_b_valid && words_b[10 * j + 9])
+      if (lookup_b_valid)
         hits = hits | hit_b[j];
     end
   end
 
   assign lookup_a_found = &found_a;
-  assign lookup_a_lines = {index_a[3], index_a[2], index_a[1], index_a[0]};
+  assign lookup_a_ready = &ready_a;
+  assign lookup_a_lines = {hit_a[3], hit_a[2], hit_a[1], hit_a[0]};
 
-  // one missing word a bank side, port A first; own and vertical words lie on the
-  // pixel's side, left and right on the other
+  // one missing word a bank side, port A first, then own, vertical, left, right;
+  // own and vertical words lie on the pixel's side, left and right on the other
   reg       want [0:1];
   reg [8:0] want_word [0:1];
 
   always @* begin : want_search
-    integer i;
     integer j;
-    for (i = 0; i < 2; i = i + 1) begin
-      want[i] = 1'b0;
-      want_word[i] = 9'd0;
-    end
-    for (j = 3; j >= 0; j = j - 1) begin
-      if (lookup_b_valid && !found_b[j]) begin
-        want[words_b[10 * j + 5]] = 1'b1;
-        want_word[words_b[10 * j + 5]] = words_b[10 * j +: 9];
+    integer s;
+    for (s = 0; s < 2; s = s + 1) begin
+      want[s] = 1'b0;
+      want_word[s] = 9'd0;
+      for (j = 3; j >= 0; j = j - 1) begin
+        if (miss_b[j] && lookup_b_words[10 * j + 5] == s) begin
+          want[s] = 1'b1;
+          want_word[s] = lookup_b_words[10 * j +: 9];
+        end
       end
-    end
-    for (j = 3; j >= 0; j = j - 1) begin
-      if (lookup_a_valid && !found_a[j]) begin
-        want[words_a[10 * j + 5]] = 1'b1;
-        want_word[words_a[10 * j + 5]] = words_a[10 * j +: 9];
+      for (j = 3; j >= 0; j = j - 1) begin
+        if (miss_a[j] && lookup_a_words[10 * j + 5] == s) begin
+          want[s] = 1'b1;
+          want_word[s] = lookup_a_words[10 * j +: 9];
+        end
       end
     end
   end
 
-  // victims: not recently used first, from the pointer on
-  wire [11:0] open_lines = ~(protect | pending | hits);
-  wire [11:0] fresh_lines = open_lines & ~used;
-  wire        any_fresh = |fresh_lines;
-  wire [11:0] pool = any_fresh ? fresh_lines : open_lines;
+  // victims are chosen a cycle ahead from registered state. One that a lookup hits in
+  // the cycle of its use waits, so no line is replaced under a lookup.
+  reg        victim_valid0;
+  reg [11:0] victim_line0;
+  reg [3:0]  victim_index0;
+  reg        victim_valid1;
+  reg [11:0] victim_line1;
+  reg [3:0]  victim_index1;
+  reg        victim_fresh;
+  reg [11:0] hits_held;
 
+  wire [1:0] capture_side = {capture_pending & capture_tag[5], capture_pending & ~capture_tag[5]};
+
+  wire [11:0] closed = protect | pending | hits;
+  wire        open0 = victim_valid0 & ~|(victim_line0 & closed);
+  wire        open1 = victim_valid1 & ~|(victim_line1 & closed);
+  reg  [1:0]  victim_dirty;
+  reg  [8:0]  victim_tag0;
+  reg  [8:0]  victim_tag1;
+
+  always @* begin : victim_state
+    integer i;
+    victim_dirty = 2'b00;
+    victim_tag0 = 9'd0;
+    victim_tag1 = 9'd0;
+    for (i = 0; i < 12; i = i + 1) begin
+      victim_dirty[0] = victim_dirty[0] | victim_line0[i] & dirty[i];
+      victim_dirty[1] = victim_dirty[1] | victim_line1[i] & dirty[i];
+      victim_tag0 = victim_tag0 | {9{victim_line0[i]}} & tag[i];
+      victim_tag1 = victim_tag1 | {9{victim_line1[i]}} & tag[i];
+    end
+  end
+
+  // one copy a side at a time into the write-back register
+  wire busy0 = victim_dirty[0] & capture_side[victim_tag0[5]];
+  wire busy1 = victim_dirty[1] & capture_side[victim_tag1[5]];
+
+  // side 1 takes the second victim when side 0 wants a line, else the first
+  wire        second1 = want[0];
+  wire        open_side1 = second1 ? open1 & ~busy1 : open0 & ~busy0;
+  wire        dirty_side1 = second1 ? victim_dirty[1] : victim_dirty[0];
+  wire [3:0]  victim1 = second1 ? victim_index1 : victim_index0;
+  wire [11:0] victim1_line = second1 ? victim_line1 : victim_line0;
+  wire [8:0]  victim1_tag = second1 ? victim_tag1 : victim_tag0;
+
+  wire allocate0 = want[0] & side_free[0] & open0 & ~busy0;
+  wire dirty0 = allocate0 & victim_dirty[0];
+  wire allocate1 = want[1] & side_free[1] & open_side1 & ~(dirty0 & dirty_side1);
+  wire dirty1 = allocate1 & dirty_side1;
+
+  // the first open line from the pointer on, and the last one before it
   function automatic [4:0] first_from;
     input [11:0] lines;
     input [3:0]  start;
@@ -179,22 +227,56 @@ module unwrap_cache (
     end
   endfunction
 
-  wire [4:0]  victim_first = first_from(pool, pointer);
-  wire [11:0] pool_rest = pool & ~(12'd1 << victim_first[3:0]);
-  wire [4:0]  victim_second = first_from(pool_rest, victim_first[3:0]);
+  function automatic [4:0] last_before;
+    input [11:0] lines;
+    input [3:0]  start;
+    reg found;
+    reg [3:0] index;
+    integer n;
+    begin
+      found = 1'b0;
+      index = 4'd0;
+      for (n = 0; n < 12; n = n + 1) begin
+        if (lines[n] && n >= start) begin
+          found = 1'b1;
+          index = n;
+        end
+      end
+      for (n = 0; n < 12; n = n + 1) begin
+        if (lines[n] && n < start) begin
+          found = 1'b1;
+          index = n;
+        end
+      end
+      last_before = {found, index};
+    end
+  endfunction
 
-  // a dirty victim waits while its side's write-back register still holds the last one
-  wire       allocate0_try = want[0] & side_free[0] & victim_first[4];
-  wire [3:0] victim0 = victim_first[3:0];
-  wire [8:0] victim0_tag = tag[victim0];
-  wire       allocate0 = allocate0_try & ~(dirty[victim0] & write_back_valid[victim0_tag[5]]);
-  wire [4:0] victim1_choice = allocate0 ? victim_second : victim_first;
-  wire [3:0] victim1 = victim1_choice[3:0];
-  wire [8:0] victim1_tag = tag[victim1];
-  wire       allocate1_try = want[1] & side_free[1] & victim1_choice[4];
-  wire       dirty0 = allocate0 & dirty[victim0];
-  wire       dirty1 = allocate1_try & dirty[victim1];
-  wire       allocate1 = allocate1_try & ~(dirty1 & (dirty0 | write_back_valid[victim1_tag[5]]));
+  wire [11:0] open_lines = ~(protect | pending | hits_held | victim_line0 | victim_line1);
+  wire [11:0] fresh_lines = open_lines & ~used;
+  wire        any_fresh = |fresh_lines;
+  wire [11:0] pool = any_fresh ? fresh_lines : open_lines;
+  wire [4:0]  choice_first = first_from(pool, pointer);
+  wire [4:0]  choice_second = last_before(pool, pointer);
+  wire        second_valid = choice_second[4] & (choice_second[3:0] != choice_first[3:0]);
+
+  always @(posedge clk) begin
+    if (core_rst || clear) begin
+      victim_valid0 <= 1'b0;
+      victim_valid1 <= 1'b0;
+      victim_line0 <= 12'd0;
+      victim_line1 <= 12'd0;
+    end else begin
+      victim_valid0 <= choice_first[4];
+      victim_valid1 <= second_valid;
+      victim_line0 <= {11'd0, choice_first[4]} << choice_first[3:0];
+      victim_line1 <= {11'd0, second_valid} << choice_second[3:0];
+    end
+    victim_index0 <= choice_first[3:0];
+    victim_index1 <= choice_second[3:0];
+    victim_fresh <= any_fresh;
+    hits_held <= hits;
+  end
 
   // flush takes the first dirty line
   reg       flush_found;
@@ -205,41 +287,65 @@ module unwrap_cache (
     flush_found = 1'b0;
     flush_line = 4'd0;
     for (i = 11; i >= 0; i = i - 1) begin
-      if (dirty[i] && !write_back_valid[tag[i][5]]) begin
+      if (dirty[i] && !capture_side[tag[i][5]]) begin
         flush_found = 1'b1;
         flush_line = i;
       end
     end
   end
 
-  wire       capture = flush ? flush_found : (dirty0 | allocate1 & dirty1);
-  wire [3:0] capture_line = flush ? flush_line : dirty0 ? victim0 : victim1;
-  wire [8:0] capture_tag = tag[capture_line];
+  wire        capture = flush ? flush_found : (dirty0 | dirty1);
+  wire [11:0] capture_line = flush ? {11'd0, flush_found} << flush_line
+                           : dirty0 ? victim_line0 : dirty1 ? victim1_line : 12'd0;
 
   assign fetch_valid = {allocate1, allocate0};
   assign fetch_address0 = {want_word[0][8:6], want_word[0][4:0]};
   assign fetch_address1 = {want_word[1][8:6], want_word[1][4:0]};
-  assign fetch_line0 = victim0;
+  assign fetch_line0 = victim_index0;
   assign fetch_line1 = victim1;
+
+  always @(posedge clk) begin
+    if (core_rst || clear)
+      capture_pending <= 1'b0;
+    else
+      capture_pending <= capture;
+    if (flush) begin
+      capture_index <= flush_line;
+      capture_tag <= tag[flush_line];
+    end else if (dirty0) begin
+      capture_index <= victim_index0;
+      capture_tag <= victim_tag0;
+    end else begin
+      capture_index <= victim1;
+      capture_tag <= victim1_tag;
+    end
+  end
+
+  wire [127:0] capture_data = data[capture_index];
 
   always @(posedge clk) begin
     if (core_rst || clear)
       write_back_valid <= 2'b00;
     else
-      write_back_valid <= {capture & capture_tag[5], capture & ~capture_tag[5]};
-    if (capture && !capture_tag[5]) begin
+      write_back_valid <= capture_side;
+    if (capture_side[0]) begin
       write_back_address0 <= {capture_tag[8:6], capture_tag[4:0]};
-      write_back_data0 <= data[capture_line];
+      write_back_data0 <= capture_data;
     end
-    if (capture && capture_tag[5]) begin
+    if (capture_side[1]) begin
       write_back_address1 <= {capture_tag[8:6], capture_tag[4:0]};
-      write_back_data1 <= data[capture_line];
+      write_back_data1 <= capture_data;
     end
   end
 
-  assign flush_done = ~|dirty & ~|pending & ~|write_back_valid;
+  assign flush_done = ~|dirty & ~|pending & ~|write_back_valid & ~capture_pending;
 
   // line state
+  wire [11:0] allocated = (allocate0 ? victim_line0 : 12'd0) | (allocate1 ? victim1_line : 12'd0);
+  wire [11:0] fill0 = {11'd0, fill_valid[0]} << fill_line0;
+  wire [11:0] fill1 = {11'd0, fill_valid[1]} << fill_line1;
+  wire [11:0] marked = {12{mark_enable}} & (mark_own | mark_up | mark_down | mark_left | mark_right);
+
   always @(posedge clk) begin : line_state
     integer i;
     if (core_rst || clear) begin
@@ -249,95 +355,95 @@ module unwrap_cache (
       used <= 12'd0;
       pointer <= 4'd0;
     end else begin
-      if (!any_fresh && (allocate0 || allocate1))
-        used <= hits;
+      if (!victim_fresh && (allocate0 || allocate1))
+        used <= hits | allocated;
       else
-        used <= used | hits;
+        used <= used | hits | allocated;
       for (i = 0; i < 12; i = i + 1) begin
-        if (fill_valid[0] && fill_line0 == i) begin
+        if (fill0[i] || fill1[i]) begin
           valid[i] <= 1'b1;
           pending[i] <= 1'b0;
         end
-        if (fill_valid[1] && fill_line1 == i) begin
-          valid[i] <= 1'b1;
-          pending[i] <= 1'b0;
-        end
-        if (mark_enable && (own_line == i || (mark_valid[0] && mark_line[3:0] == i)
-                            || (mark_valid[1] && mark_line[7:4] == i) || (mark_valid[2] && mark_line[11:8] == i)
-                            || (mark_valid[3] && mark_line[15:12] == i)))
+        if (marked[i])
           dirty[i] <= 1'b1;
-        if (capture && capture_line == i)
+        if (capture_line[i])
           dirty[i] <= 1'b0;
-        if ((allocate0 && victim0 == i) || (allocate1 && victim1 == i)) begin
+        if (allocated[i]) begin
           valid[i] <= 1'b0;
           pending[i] <= 1'b1;
           dirty[i] <= 1'b0;
-          used[i] <= 1'b1;
         end
       end
       if (allocate1)
         pointer <= (victim1 == 4'd11) ? 4'd0 : victim1 + 4'd1;
       else if (allocate0)
-        pointer <= (victim0 == 4'd11) ? 4'd0 : victim0 + 4'd1;
+        pointer <= (victim_index0 == 4'd11) ? 4'd0 : victim_index0 + 4'd1;
     end
   end
 
-  // tags and data
+  reg [7:0] fill_open0;
+  reg [7:0] fill_open1;
+  always @* begin : fill_open
+    integer j;
+    for (j = 0; j < 8; j = j + 1) begin
+      fill_open0[j] = ~fill_data0[16 * j + 15] & floor_ok[fill_data0[16 * j + 12 +: 3]];
+      fill_open1[j] = ~fill_data1[16 * j + 15] & floor_ok[fill_data1[16 * j + 12 +: 3]];
+    end
+  end
+
+  // tags and data; a mark never meets a fill, since marked lines are protected
   always @(posedge clk) begin : line_data
     integer i;
     integer j;
     for (i = 0; i < 12; i = i + 1) begin
-      if (allocate0 && victim0 == i)
+      if (allocate0 && victim_line0[i])
         tag[i] <= want_word[0];
-      if (allocate1 && victim1 == i)
+      if (allocate1 && victim1_line[i])
         tag[i] <= want_word[1];
-      if (fill_valid[0] && fill_line0 == i)
+      if (fill0[i]) begin
         data[i] <= fill_data0;
-      else if (fill_valid[1] && fill_line1 == i)
+        open[i] <= fill_open0;
+      end else if (fill1[i]) begin
         data[i] <= fill_data1;
-      else if (mark_enable) begin
+        open[i] <= fill_open1;
+      end else if (mark_enable) begin
         for (j = 0; j < 8; j = j + 1) begin
-          if (own_line == i && own_lane == j)
-            data[i][16 * j + 12 +: 4] <= {1'b1, own_turns};
-          if ((mark_valid[0] && mark_line[3:0] == i && mark_lane[2:0] == j)
-              || (mark_valid[1] && mark_line[7:4] == i && mark_lane[5:3] == j)
-              || (mark_valid[2] && mark_line[11:8] == i && mark_lane[8:6] == j)
-              || (mark_valid[3] && mark_line[15:12] == i && mark_lane[11:9] == j))
+          if (mark_own[i] && mark_lane[j])
+            data[i][16 * j + 12 +: 4] <= {1'b1, mark_turns};
+          if (mark_up[i] && mark_up_lane[j] || mark_down[i] && mark_down_lane[j]
+              || (mark_left[i] || mark_right[i]) && mark_lane[j])
             data[i][16 * j + 15] <= 1'b1;
+          if (mark_own[i] && mark_lane[j] || mark_up[i] && mark_up_lane[j] || mark_down[i] && mark_down_lane[j]
+              || (mark_left[i] || mark_right[i]) && mark_lane[j])
+            open[i][j] <= 1'b0;
         end
       end
     end
   end
 
-  assign line_ready = valid
-                    | ({11'd0, fill_valid[0]} << fill_line0)
-                    | ({11'd0, fill_valid[1]} << fill_line1);
-
-  // neighbour state and own phase for the line-read stage, lane first
-  wire [2:0] lane_up = read_lane - 3'd1;
-  wire [2:0] lane_down = read_lane + 3'd1;
-  reg  [3:0] nibble_at [0:11];
-  reg  [3:0] nibble_above [0:11];
-  reg  [3:0] nibble_below [0:11];
-  reg  [11:0] phase_at [0:11];
-
-  always @* begin : lane_select
+  // neighbour state and own phase for the line-read stage
+  always @* begin : line_read
     integer i;
+    integer j;
+    nibble_up = 4'd0;
+    nibble_down = 4'd0;
+    nibble_left = 4'd0;
+    nibble_right = 4'd0;
+    open_now = 4'd0;
+    own_phase = 12'd0;
     for (i = 0; i < 12; i = i + 1) begin
-      nibble_at[i] = data[i][16 * read_lane + 12 +: 4];
-      nibble_above[i] = (read_lane == 3'd0) ? data[i][127:124] : data[i][16 * lane_up + 12 +: 4];
-      nibble_below[i] = (read_lane == 3'd7) ? data[i][15:12] : data[i][16 * lane_down + 12 +: 4];
-      phase_at[i] = data[i][16 * read_lane +: 12];
+      for (j = 0; j < 8; j = j + 1) begin
+        nibble_up = nibble_up | ({4{read_up[i] & read_up_lane[j]}} & data[i][16 * j + 12 +: 4]);
+        nibble_down = nibble_down | ({4{read_down[i] & read_down_lane[j]}} & data[i][16 * j + 12 +: 4]);
+        nibble_left = nibble_left | ({4{read_left[i] & read_lane[j]}} & data[i][16 * j + 12 +: 4]);
+        nibble_right = nibble_right | ({4{read_right[i] & read_lane[j]}} & data[i][16 * j + 12 +: 4]);
+        own_phase = own_phase | ({12{read_own[i] & read_lane[j]}} & data[i][16 * j +: 12]);
+        open_now[0] = open_now[0] | read_up[i] & read_up_lane[j] & open[i][j];
+        open_now[1] = open_now[1] | read_down[i] & read_down_lane[j] & open[i][j];
+        open_now[2] = open_now[2] | read_left[i] & read_lane[j] & open[i][j];
+        open_now[3] = open_now[3] | read_right[i] & read_lane[j] & open[i][j];
+      end
     end
   end
-
-  wire [3:0] line_above = (read_lane == 3'd0) ? read_vertical : read_own;
-  wire [3:0] line_below = (read_lane == 3'd7) ? read_vertical : read_own;
-
-  assign nibble_up = nibble_above[line_above];
-  assign nibble_down = nibble_below[line_below];
-  assign nibble_left = nibble_at[read_left];
-  assign nibble_right = nibble_at[read_right];
-  assign own_phase = phase_at[read_own];
 
 endmodule
