@@ -4,13 +4,13 @@ open_stage $::env(FLOW_BUILD)/grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route \
-  -output_drc $::env(FLOW_BUILD)/logs/route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $::env(FLOW_BUILD)/logs/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # one more round where the routed wires still break an antenna rule
 if {[check_antennas] > 0} {
   repair_antennas
   detailed_route \
-    -output_drc $::env(FLOW_BUILD)/logs/route_drc_antenna.rpt -droute_end_iter 64 -verbose 1
+    -output_drc $::env(FLOW_BUILD)/logs/route_drc_antenna.rpt -droute_end_iter 30 -verbose 1
   check_antennas
 }
 

@@ -3,10 +3,11 @@ set ::clock_tree_built 1
 open_stage $::env(FLOW_BUILD)/hold.odb
 set_cell_choice 1
 
-# M8 and M9 carry only the power mesh
+# M8 and M9 carry only the power mesh; M2 and M3 are kept for pin access,
+# because the first routing crowded them while M6 and M7 stood nearly empty
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 
 pin_access
