@@ -16,16 +16,21 @@ utilization of 56%:
 The macros take 11,814 um\ :sup:`2` (six fakeram_256x128 of 16.72 by 84 um and
 one fakeram7_2048x39 of 20.33 by 166.6 um). The floorplan stage measures the
 synthesized cell area and computes the outline from it, with a margin of
-1.08 um between die and core. The first synthesis of the full design gave
-16,219 um\ :sup:`2` of cells, so the core is 182.7 um by 274.1 um
-(50,060 um\ :sup:`2`). The outline is fixed at RTL freeze from the synthesis of
-that commit.
+1.08 um between die and core. The outline was fixed at RTL freeze from the
+synthesis of that commit, 15,083 um\ :sup:`2` of cells:
+
+=====  ====================  ============
+Box    Width x height (um)   Area (um2)
+=====  ====================  ============
+Die    181.116 x 270.540     49,000
+Core   178.956 x 268.380     48,028
+=====  ====================  ============
 
 The planned size of about 50,000 cells and 6,500 um\ :sup:`2` did not hold. The
-first synthesis has about 126,000 cells: the unwrapper with its word cache,
-24 queue chains in flip-flops and write buffer (6,350 um\ :sup:`2`), the
-control unit with four copies of the 904-bit register set (4,040 um\ :sup:`2`),
-and the two Kasai lanes with one CORDIC iteration a stage (3,330 um\ :sup:`2`).
+synthesis at freeze has 113,878 cells: the unwrapper with its word cache,
+24 queue chains in flip-flops and write ring (6,182 um\ :sup:`2`), the
+control unit with four copies of the 904-bit register set (4,002 um\ :sup:`2`),
+and the two Kasai lanes with one CORDIC iteration a stage (2,406 um\ :sup:`2`).
 ``HIST_BINS`` is 32, the value within 32 to 64 that comes nearest the estimate.
 
 Macro placement

@@ -51,9 +51,14 @@ cts-3  by leaf, after the tree       5,109        10,966          31,484 (64%)
 
 In cts-3 the repaired endpoints split into 810 SI pins, 1,188 D pins, 1,132
 inverters on register-to-register copies, and the macros' inputs, whose Liberty
-asks 50 ps of hold. Hold at FF ended at +7.2 ps with the 10 ps margin. The
-registers' clock arrival spans about 165 ps (gate inputs) to 503 ps (flops
-under the deepest gated branch) at SS, and the gated branches are the deepest.
+asks 50 ps of hold. Hold at FF ended at +7.2 ps with the 10 ps margin.
+
+``make clock-report`` on cts-3's database (estimated wires) gives 3,510 buffers
+on core_clk and 508 on ring_clk. The flops' insertion runs from 482 to 595 ps
+at SS (skew 112.4 ps, over the project's limit of 94.1 ps) and from 307 to
+400 ps at FF (93.6 ps), and the macros arrive within that range (526 to
+571 ps at SS). The tree builder's balancing put six BUFx12 delay buffers at
+the root of the ungated branch to meet the deeper gated branches.
 
 Not judged here: setup (unrepaired in all three), and routing, which started
 from cts-1's database (run route-1).

@@ -2,16 +2,24 @@ Runs
 ====
 
 Each run that decided something, newest last. Timing is setup at SS (0.63 V,
-100 C) with ideal clocks, 5% derates and the 28 ps uncertainty, on estimated
-placement parasitics. No clock tree, routing or extraction has been run yet, so
-hold, overflow and DRC have no figures. Area is the design area that the
-placer reports, with its utilization of the core.
+100 C) with 5% derates and the 28 ps uncertainty, and hold at FF, on estimated
+parasitics: from placement, or from global routes where the stage is a global
+route. Clocks are ideal before the tree and propagated after it. No run has
+been extracted yet. Area is the design area that the placer reports, with its
+utilization of the core.
 
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 Run         RTL                        Stage reached            WNS (ps)  TNS (ps)    Hold     Overflow  DRC      Design area (um2)  Record
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 place-1     32fe4fa, static functions  placed, setup repaired   -915.4    -3,290,256  not run  not run   not run  30,328 (60.6%)     place_1.rst
 ci-85a8aa2  85a8aa2                    placed, no setup repair  -1,511.6  -3,575,419  not run  not run   not run  29,785 (60.2%)     ci_85a8aa2.rst
+cts-1       27dcb3b                    tree, hold repaired      -1,018.7  not read    -69.7    not run   not run  32,120 (65%)       cts_1.rst
+cts-2       27dcb3b                    tree, hold repaired      -1,018.7  not read    -31.5    not run   not run  31,772 (64%)       cts_1.rst
+cts-3       27dcb3b                    tree, chains, hold       -1,013.7  -3,092,379  +7.2     not run   not run  31,484 (64%)       cts_1.rst
+route-1     27dcb3b                    global route; detailed   -1,080.5  not read    -3.7     0         40,630   32,120 (65%)       route_1.rst
+                                       routing stopped
+netlist-1   27dcb3b                    sign-off netlist checks  -         -           -        -         -        -                  route_1.rst
+place-2     c5a4050                    placed, setup repaired   +2.6      0           not run  not run   not run  28,393 (59.1%)     place_2.rst
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -59,3 +59,18 @@ scheme = "qualified"
 from = ["u_engine_control.u_vessel_integrator.flow_table", "u_engine_control.u_flow_publish.held_*"]
 to = ["u_engine_control.u_flow_publish.published_*"]
 reason = "the flow table and its counters hold from the request toggle until the ring domain has seen it, and the published copy loads on the synchronized request"
+
+# outline fixed at RTL freeze (commit c5a4050): 56% start, 1 : 1.5
+[[goal]]
+figure = "die_width_um"
+min = 181.11
+max = 181.12
+
+[[goal]]
+figure = "die_height_um"
+min = 270.53
+max = 270.55
+
+[[goal]]
+figure = "core_area_um2"
+max = 48029
