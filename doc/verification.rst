@@ -97,8 +97,10 @@ Run             Contents
 ==============  ================================================================
 workload        three B-scans at the line rate with vessels, bulk motion and a
                 speckled tile; gives the figures and the activity for power
-samebin         both lanes on one bin for whole A-scans, alternating bins, and
-                an A-scan whose mode only the full weight of code 15 decides
+samebin         both lanes on one bin for whole A-scans, alternating bins, an
+                A-scan whose mode only the full weight of code 15 decides, and
+                a quality 1 patch with a steep ramp, walled off on its left, that
+                fills level 1 with entries whose turn counts are not zero
 boundaries      last tiles of one, three and eleven new columns, a one-A-scan
                 B-scan, a commit between two B-scans and one during a first
                 tile, then a B-scan of 17 A-scans, which gives the longest

@@ -188,6 +188,11 @@ def samebin(rng):
         scan.amplitude[n] = 1700
         scan.doppler[n] = rng.uniform(-2048, 2048)
     scan.vessel((13, 18), (80, 120), 110.0, amplitude=1200)
+
+    # a quality 1 patch with a steep ramp, walled off on its left, so that the next
+    # tile queues many level 1 entries whose turn counts are not zero
+    scan.vessel((14, 18), (160, 215), 200.0, amplitude=30)
+    scan.amplitude[14, scan.band(14, 160, 215)] = 0
     stimulus.bscan(scan, rng)
 
     # 505 depths of code 15 at phase 0 outweigh 519 of code 14 a quarter turn on,

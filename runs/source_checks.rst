@@ -54,7 +54,9 @@ bench with the flow-control checks):
    figures: bench_bscan_wait_cycles=0 bench_ascan_samples_per_cycle=2 bench_unwrap_cycles_per_pixel=3.2351
 
 The cases added for the code-15 lane, the long B-scans and the open B-scan
-caught three of the earlier survivors. Six survive on this commit:
+caught three of the earlier survivors. Six survived on c5a4050, and a patch
+added to ``samebin`` afterwards catches one of them (the run of
+``--only design,bench,coverage,mutants`` with it passes, and five survive):
 
 ==========================  ===========================================================
 Mutant                      State
@@ -64,16 +66,27 @@ enable stuck at 1)          both readers sample bank 2 three cycles after their 
                             request
 mode_search.v:69            argued equivalent: ``mode_valid`` still needs group 3, which
 (``four_valid``)            only a real search gives, and each search reloads from group 0
-quality_queue.v:258 (bit 3  new with the re-pipelined queue; not yet analysed, needs a
-of ``tail_entry``)          test or an argument
-quality_queue.v:223         new; not yet analysed
-(``append_ready_one``)
-unwrapper.v:463             new; likely a rate-only difference (a head's word found
-(``ready_head``)            later), which the bench bounds only by 3.5 cycles a pixel
-unwrap_cache.v:220          new; not yet analysed
-(``choice_first``)
+quality_queue.v:258 (bit 3  caught by ``samebin``: the mutant gives chain 4 (level 1) the
+of ``tail_entry``)          tail of chain 12, so a level 1 entry is lost and its pixel
+                            keeps a zero turn count. The case now has a quality 1 patch
+                            with a steep ramp, whose next tile queues 45 level 1 entries.
+quality_queue.v:223         argued equivalent: a seed is appended only in the seed phase,
+(``append_ready_one``)      when the queue holds at most the 256 seeds since the tile's
+                            clear, or in the scan phase, when the queue is empty, so
+                            ``~need0 | room_one`` is always true when it is used
+unwrapper.v:463             argued rate-only: the head goes to the line stage one cycle
+(``ready_head``)            later, from the registered copy of the same found lines,
+                            which are protected meanwhile. The workload's figure rises
+                            from 3.2351 to 3.2959 cycles a pixel, within the budget.
+unwrap_cache.v:220          argued rate-only: with no open line at or above the pointer,
+(``choice_first``)          line 0 is chosen, open or not. A victim is checked against
+                            protected, pending and hit lines in the cycle of its use and
+                            a closed one waits, so only the replacement order changes.
+                            The workload's figure goes from 3.2351 to 3.2302.
 ==========================  ===========================================================
 
-The two arguments were made by reading the RTL and the cases; neither is a
-proof. The four unwrapper survivors are open weaknesses of the bench.
+The arguments were made by reading the RTL and the cases; none is a proof. The
+figures of the two rate-only mutants come from the workload run of the mutant
+bench. The bench holds the unwrapper's rate only to 3.5 cycles a pixel, so
+neither can fail it.
 

@@ -50,7 +50,7 @@ wire parasitics; the clock-tree figures use estimated wires.
 | Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,401 to 2,445 flops a chain; shift simulation passes on all eight | cts-1, `make scan-shift` | met (earlier RTL) |
 | Four-state reset | no control output unknown after reset | passes | `make reset-xcheck` | met |
 | Clock skew (own limit, 10% of the period) | 94.1 ps | 112.4 ps at SS, 93.6 ps at FF, insertion 482 to 595 ps at SS | cts-3, `make clock-report` | open |
-| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 6 mutant survivors (runs/source_checks.rst) | source checks | met |
+| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 5 mutant survivors, each argued in runs/source_checks.rst | source checks | met |
 | Netlist checks | structure, equiv, crossings, gatesim | pass | netlist-1 (earlier RTL) | met on the earlier RTL |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Sign-off | SIGNOFF PASS | no whole run yet | - | open |
