@@ -41,13 +41,13 @@ scan_enable free (``scan_free.sdc``), so that the functional paths, the chains
 and the gated registers are all seen. ``repair_design`` in that stage builds the
 scan_enable tree (342 buffers on 10 nets).
 
-=====  ============================  ===========  =============  ===================
-Run    Chains                        Hold misses  Hold buffers   Design area (um2)
-=====  ============================  ===========  =============  ===================
-cts-1  by location, before the tree  9,351        18,873 + 2,834  32,120 (65%)
-cts-2  by location, before the tree  9,345        16,932          31,772 (64%)
-cts-3  by leaf, after the tree       5,109        10,966          31,484 (64%)
-=====  ============================  ===========  =============  ===================
+=====  ============================  ===========  ===============  ===================
+Run    Chains                        Hold misses  Hold buffers     Design area (um2)
+=====  ============================  ===========  ===============  ===================
+cts-1  by location, before the tree  9,351        18,873 + 2,834   32,120 (65%)
+cts-2  by location, before the tree  9,345        16,932           31,772 (64%)
+cts-3  by leaf, after the tree       5,109        10,966           31,484 (64%)
+=====  ============================  ===========  ===============  ===================
 
 In cts-3 the repaired endpoints split into 810 SI pins, 1,188 D pins, 1,132
 inverters on register-to-register copies, and the macros' inputs, whose Liberty

@@ -20,6 +20,8 @@ route-1     27dcb3b                    global route; detailed   -1,080.5  not re
                                        routing stopped
 netlist-1   27dcb3b                    sign-off netlist checks  -         -           -        -         -        -                  route_1.rst
 place-2     c5a4050                    placed, setup repaired   +2.6      0           not run  not run   not run  28,393 (59.1%)     place_2.rst
+route-2     c5a4050                    tree, chains, hold,      -49.7     -10,074     -2.6     0         not run  30,102 (63%)       route_2.rst
+                                       global route
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

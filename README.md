@@ -18,11 +18,11 @@ and the queue in the north-east corner beside its placement strip.
 
 **The block is not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run matches the model bit for bit.
-The flow runs from synthesis through placement, the clock tree, scan stitching,
-hold repair, global and detailed routing to the GDS and the hand-off views, but
-no routed database has been finished: the first detailed routing (route-1, of
-the RTL before the unwrapper was re-pipelined) was stopped after its first
-iteration. Sign-off's netlist checks (structure, equivalence, crossings and
+The frozen RTL meets 941 ps at SS after placement and after the clock tree
+(estimated wires), and its global route has no overflow. The flow's stages run
+on through detailed routing to the GDS and the hand-off views, but no routed
+database has been finished: the first detailed routing (route-1, of the RTL
+before the unwrapper was re-pipelined) was stopped after its first iteration. Sign-off's netlist checks (structure, equivalence, crossings and
 gate-level simulation) pass on that RTL's stitched, hold-repaired netlist. Each
 open item of sign-off is listed with its reason in `signoff/pending`. The block
 is flat, so sign-off's own timing is its flat timing.
@@ -36,7 +36,8 @@ wire parasitics; the clock-tree figures use estimated wires.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | +7.2 ps after the tree and hold repair (estimated wires) | cts-3 (earlier RTL) | met before routing |
+| Core clock setup after the tree | 941 ps | +0.013 ps after repair with propagated clocks (-146.7 ps before); -49.7 ps on 677 endpoints at global route, before that stage's repair | route-2 | open |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | +9.3 ps after hold repair (11,696 buffers, estimated wires); -2.6 ps at global route | route-2 | open |
 | Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met at placement | place-2 | estimate |
 | Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
 | Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
@@ -47,9 +48,10 @@ wire parasitics; the clock-tree figures use estimated wires.
 | Kasai input rate | 2 samples a cycle | 2.0 | bench workload | met |
 | Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
 | Histogram file | report area and loop slack at SS | 4,025 cells, 598.8 um2; loop slack +303.2 ps | place-2, `make hist-report` | reported |
-| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,401 to 2,445 flops a chain; shift simulation passes on all eight | cts-1, `make scan-shift` | met (earlier RTL) |
+| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight | route-2, `make scan-shift` | met |
 | Four-state reset | no control output unknown after reset | passes | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | 112.4 ps at SS, 93.6 ps at FF, insertion 482 to 595 ps at SS | cts-3, `make clock-report` | open |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | 152.7 ps at SS, 113.5 ps at FF, insertion 480 to 626 ps at SS (estimated wires) | route-2, `make clock-report` | open |
+| Routing | no overflow, no DRC | global route: no overflow, 1,178,068 um; detailed routing not run on this RTL | route-2 | open |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 5 mutant survivors, each argued in runs/source_checks.rst | source checks | met |
 | Netlist checks | structure, equiv, crossings, gatesim | pass | netlist-1 (earlier RTL) | met on the earlier RTL |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
