@@ -86,8 +86,12 @@ $(FLOW_BUILD)/hold.odb: $(FLOW_BUILD)/stitched.odb flow/scripts/hold.tcl flow/co
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/hold.odb flow/scripts/global_route.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/global_route.log flow/scripts/global_route.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb flow/scripts/detail_route.tcl
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/scripts/detail_route.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/scripts/detail_route.tcl
+
+# timing repair on the extracted wires, with only the touched nets routed again
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/scripts/eco.tcl
 
 # the macros have no layout of their own, so they stay empty in the stream
 gds: $(FLOW_BUILD)/final.gds
@@ -96,11 +100,11 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LEFS) --reference-dir $(FLOW_BUILD)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/klayout.lyt
 	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=doppler_engine \
-	  -rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=final.gds \
+	  -rd in_def=$*.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$*.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	  > logs/gds.log 2>&1 || (tail logs/gds.log; exit 1)
+	  > logs/gds_$*.log 2>&1 || (tail logs/gds_$*.log; exit 1)
 
 # hand-off views: abstract, timing models and parasitics at each corner,
 # netlist and constraints

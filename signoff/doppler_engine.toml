@@ -4,11 +4,13 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+# route: the detailed-routed database before the ECO stage
+layout = "final"
 
 [files]
 synth = "$flow/synth.v"
-odb = "$flow/final.odb"
-gds = "$flow/final.gds"
+odb = "$flow/$layout.odb"
+gds = "$flow/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
-# drivers
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# drivers, left out of the hand-off timing views, since write_timing_model
+# would count the clock port's driver into every arc
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # loads
 set_load 10 [all_outputs]

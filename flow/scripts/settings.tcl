@@ -17,6 +17,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
 
+# fill in both flavors, since a row beside an SLVT cell takes SLVT fill
+set filler_cells {}
+foreach flavor {L SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
 # placement
 set place_density 0.60
 set tap_distance 25

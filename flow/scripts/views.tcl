@@ -13,6 +13,7 @@ foreach lib $libs {
 }
 read_db $::env(FLOW_BUILD)/final.odb
 set ::clock_tree_built 1
+set ::timing_views 1
 read_constraints
 
 # parasitics from the routed wires

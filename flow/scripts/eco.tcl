@@ -1,0 +1,86 @@
+source flow/scripts/load.tcl
+
+# the routed database, timed in the functional mode on its own extracted wires
+set ::clock_tree_built 1
+open_stage $::env(FLOW_BUILD)/route.odb
+set_cell_choice 0
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/eco_before.spef
+read_spef $::env(FLOW_BUILD)/eco_before.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# cells on failing paths, as instances of the design
+proc path_cells {path_ends} {
+  set cells {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {[$inst liberty_cell] ne "NULL"} {
+        dict set cells [get_full_name $inst] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# an ASAP7 cell and its twin in the other flavor differ only in the implant
+# layer, so a swap leaves every pin and wire where it is
+set ::kept_lvt {}
+proc swap_flavor {insts from to} {
+  set swapped 0
+  foreach inst $insts {
+    set name [get_full_name $inst]
+    if {$to eq "SL" && [dict exists $::kept_lvt $name]} {
+      continue
+    }
+    set cell [get_name [$inst liberty_cell]]
+    if {![regsub "_ASAP7_75t_$from\$" $cell "_ASAP7_75t_$to" twin]} {
+      continue
+    }
+    # flops, clock gates and hold buffers keep their delay, since hold
+    # through them was repaired on the LVT delays
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell] || [regexp {(^|/)hold[0-9]+$} $name]} {
+      continue
+    }
+    if {[replace_cell $inst $twin]} {
+      incr swapped
+      if {$to eq "L"} {
+        dict set ::kept_lvt $name 1
+      }
+    }
+  }
+  return $swapped
+}
+
+proc failing_paths {delay} {
+  return [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+}
+
+# setup: SLVT on the failing paths, then LVT again where that broke hold
+remove_fillers
+for {set round 1} {$round <= 8} {incr round} {
+  set setup_swaps [swap_flavor [path_cells [failing_paths max]] L SL]
+  set hold_swaps [swap_flavor [path_cells [failing_paths min]] SL L]
+  puts "eco round $round: $setup_swaps cells to SLVT, $hold_swaps back to LVT, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  if {$setup_swaps == 0 && $hold_swaps == 0} {
+    break
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+filler_placement $filler_cells
+global_connect
+check_supply
+
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+report_design_area
+
+write_def $::env(FLOW_BUILD)/final.def
+write_db $::env(FLOW_BUILD)/final.odb
