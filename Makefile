@@ -89,9 +89,12 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/hold.odb flow/scripts/global_route.tcl
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/scripts/detail_route.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/scripts/detail_route.tcl
 
-# timing repair on the extracted wires, with only the touched nets routed again
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl
+# setup repair on the extracted wires by flavor swaps, which move no wire
+$(FLOW_BUILD)/eco_swaps.txt: $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/scripts/eco.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_swaps.txt flow/scripts/eco_apply.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco_apply.log flow/scripts/eco_apply.tcl
 
 # the macros have no layout of their own, so they stay empty in the stream
 gds: $(FLOW_BUILD)/final.gds
@@ -203,5 +206,7 @@ clock-report-bad: $(FLOW_BUILD)/placed.odb scripts/clock_report.tcl
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
-picture: $(FLOW_BUILD)/placed.odb flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/scripts/picture.tcl
+PICTURE_ODB ?= $(FLOW_BUILD)/final.odb
+
+picture: $(PICTURE_ODB) flow/scripts/picture.tcl
+	PICTURE_ODB=$(PICTURE_ODB) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/scripts/picture.tcl

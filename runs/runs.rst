@@ -4,8 +4,8 @@ Runs
 Each run that decided something, newest last. Timing is setup at SS (0.63 V,
 100 C) with 5% derates and the 28 ps uncertainty, and hold at FF, on estimated
 parasitics: from placement, or from global routes where the stage is a global
-route. Clocks are ideal before the tree and propagated after it. No run has
-been extracted yet. Area is the design area that the placer reports, with its
+route, except route-3, whose figures are on wires extracted after detailed
+routing. Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
@@ -22,6 +22,8 @@ netlist-1   27dcb3b                    sign-off netlist checks  -         -     
 place-2     c5a4050                    placed, setup repaired   +2.6      0           not run  not run   not run  28,393 (59.1%)     place_2.rst
 route-2     c5a4050                    tree, chains, hold,      -49.7     -10,074     -2.6     0         not run  30,102 (63%)       route_2.rst
                                        global route
+route-3     c5a4050, flow 932dbb0      routed, ECO, GDS,        +0.2      0           -6.8     0         2        30,102 (63%)       route_3.rst
+                                       whole sign-off
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

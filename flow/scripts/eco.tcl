@@ -13,27 +13,34 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# cells on failing paths, as instances of the design
+# cells on the data part of failing paths, by database name; the clock
+# tree's cells stay as built
 proc path_cells {path_ends} {
   set cells {}
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
-      if {[$inst liberty_cell] ne "NULL"} {
-        dict set cells [get_full_name $inst] $inst
+      if {[$inst liberty_cell] eq "NULL"} {
+        continue
       }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set cells [[$iterm getInst] getName] $inst
     }
   }
-  return [dict values $cells]
+  return $cells
 }
 
 # an ASAP7 cell and its twin in the other flavor differ only in the implant
 # layer, so a swap leaves every pin and wire where it is
 set ::kept_lvt {}
-proc swap_flavor {insts from to} {
+set ::swaps {}
+proc swap_flavor {cells from to} {
   set swapped 0
-  foreach inst $insts {
-    set name [get_full_name $inst]
+  dict for {name inst} $cells {
     if {$to eq "SL" && [dict exists $::kept_lvt $name]} {
       continue
     }
@@ -47,6 +54,7 @@ proc swap_flavor {insts from to} {
       continue
     }
     if {[replace_cell $inst $twin]} {
+      dict set ::swaps $name $twin
       incr swapped
       if {$to eq "L"} {
         dict set ::kept_lvt $name 1
@@ -61,7 +69,6 @@ proc failing_paths {delay} {
 }
 
 # setup: SLVT on the failing paths, then LVT again where that broke hold
-remove_fillers
 for {set round 1} {$round <= 8} {incr round} {
   set setup_swaps [swap_flavor [path_cells [failing_paths max]] L SL]
   set hold_swaps [swap_flavor [path_cells [failing_paths min]] SL L]
@@ -74,13 +81,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-filler_placement $filler_cells
-global_connect
-check_supply
-
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-report_design_area
 
-write_def $::env(FLOW_BUILD)/final.def
-write_db $::env(FLOW_BUILD)/final.odb
+# extraction drops the router's patches from this session's database, so the
+# swaps go to a list that a fresh session applies to the routed database
+set list [open $::env(FLOW_BUILD)/eco_swaps.txt w]
+foreach name [lsort [dict keys $::swaps]] {
+  puts $list "$name [dict get $::swaps $name]"
+}
+close $list
+puts "eco: [dict size $::swaps] cells in the swap list"

@@ -10,52 +10,55 @@ quality-guided flood fill, streams the unwrapped phase out and integrates it ove
 up to 16 vessel spans a B-scan. It is one flat block on ASAP7 with a 941 ps core
 clock and seven SRAM macros.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed design of run place-2 (runs/place_2.rst): the line
-and delay buffers on the west edge, tile-bank pair 1 and pair 0 in two columns,
-and the queue in the north-east corner beside its placement strip.
+The picture is the routed design of run route-3 (runs/route_3.rst), supply
+nets hidden: the line and delay buffers on the west edge, tile-bank pair 1 and
+pair 0 in two columns, the queue on the east edge, and the wires between them
+(M2 to M5 carry most of it).
 
 **The block is not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run matches the model bit for bit.
-The frozen RTL meets 941 ps at SS after placement and after the clock tree
-(estimated wires), and its global route has no overflow. The flow's stages run
-on through detailed routing to the GDS and the hand-off views, but no routed
-database has been finished: the first detailed routing (route-1, of the RTL
-before the unwrapper was re-pipelined) was stopped after its first iteration. Sign-off's netlist checks (structure, equivalence, crossings and
-gate-level simulation) pass on that RTL's stitched, hold-repaired netlist. Each
-open item of sign-off is listed with its reason in `signoff/pending`. The block
-is flat, so sign-off's own timing is its flat timing.
+The frozen RTL is routed, repaired and streamed to GDS (run route-3, commit
+932dbb0): setup meets 941 ps at SS on extracted wires (+0.2 ps) after the ECO
+stage swapped 2,191 cells on the failing paths to SLVT, while sign-off reads
+hold misses of 5.3 ps in the functional mode and 19.9 ps on scan inputs in
+the shift mode, and the router left two spacing violations where two
+tile-bank macros meet. A whole `signoff run` in both modes has been recorded in
+runs/signoff.csv, and every check that fails stands with its figure in
+`signoff/pending`. The block is flat, so sign-off's own timing is its flat
+timing.
 
 ## Targets and results
 
-Figures come from commit c5a4050 (run place-2 and the source checks) unless
-the run named is older. Timing at placement uses ideal clocks and estimated
-wire parasitics; the clock-tree figures use estimated wires.
+Figures come from commit c5a4050 (run place-2 and the source checks), or from
+the flow of commit 932dbb0 on that RTL (run route-3), or from the older run
+named. Timing at placement uses ideal clocks and estimated wire parasitics;
+route-3's figures use wires extracted after detailed routing.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
-| Core clock setup after the tree | 941 ps | +0.013 ps after repair with propagated clocks (-146.7 ps before); -49.7 ps on 677 endpoints at global route, before that stage's repair | route-2 | open |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | +9.3 ps after hold repair (11,696 buffers, estimated wires); -2.6 ps at global route | route-2 | open |
+| Core clock setup, routed and extracted | 941 ps | sign-off: met in both modes at every corner; flow +0.2 ps, TNS 0, after the ECO stage's SLVT swaps (-45.2 ps, TNS -8,404 ps before) | route-3 | met |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | sign-off: func -5.3 ps at FF (7 endpoints, the unwrapper's side address into tile bank 1's macro address register); shift -19.9 ps at SS on scan inputs; 11,696 hold buffers | route-3 | open |
 | Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met at placement | place-2 | estimate |
 | Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
 | Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
 | Pins | input west, output east, ring and scan south, clocks north | 157 pins, 0 misplaced | place-2 | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply on M1, M2, M3, M5, M6, M8, M9 | place-2 | met at placement |
-| SLVT share | at most 25% of cells | 0% (0 of 110,454 cells) | place-2 | met at placement |
-| Static IR drop | 2% per rail | not measured: no routed database | - | open |
+| SLVT share | at most 25% of cells | 1.7% (2,191 of 126,607 cells) on the final database | route-3 | met |
+| Static IR drop | 2% per rail | VDD 0.87%, VSS 0.68% at the workload's power, fed over the M9 block pins | route-3 | met |
 | Kasai input rate | 2 samples a cycle | 2.0 | bench workload | met |
 | Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
 | Histogram file | report area and loop slack at SS | 4,025 cells, 598.8 um2; loop slack +303.2 ps | place-2, `make hist-report` | reported |
 | Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight | route-2, `make scan-shift` | met |
 | Four-state reset | no control output unknown after reset | passes | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | 152.7 ps at SS, 113.5 ps at FF, insertion 480 to 626 ps at SS (estimated wires) | route-2, `make clock-report` | open |
-| Routing | no overflow, no DRC | global route: no overflow, 1,178,068 um; detailed routing not run on this RTL | route-2 | open |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | core_clk 127.7 ps at SS, 89.7 ps at FF, flops' insertion 412 to 534 ps at SS (extracted wires) | route-3, `make clock-report` | open |
+| Routing | no overflow, no DRC | global route: no overflow, 1,178,068 um; detailed route: 934,518 um, 1,391,804 vias, 2 M4 spacing violations at the tile-bank macros' meeting edge | route-3 | open |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 5 mutant survivors, each argued in runs/source_checks.rst | source checks | met |
-| Netlist checks | structure, equiv, crossings, gatesim | pass | netlist-1 (earlier RTL) | met on the earlier RTL |
+| Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Sign-off | SIGNOFF PASS | no whole run yet | - | open |
+| Sign-off | SIGNOFF PASS | whole run in both modes recorded in runs/signoff.csv (SIGNOFF FAIL); open: slack (hold), clocks (port skew, clock slew), electrical (scan port buffers), routing and drc (the ECO's database had lost the router's patches; fixed in the flow, not yet re-checked), lvs (16 M2 objects missing from that GDS) | route-3 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
@@ -99,7 +102,7 @@ as installed on the build machine.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through placement, the floorplan and scan check (and its check on a bad floorplan), and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it |
+| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with the ECO stage, which times the routed database on extracted wires and swaps the cells of failing setup paths to SLVT without moving a wire |
 | `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
 | `make scan-shift`, `make reset-xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
 | `make hist-report` | the histogram register file's cell area and the worst setup slack of its accumulate loop at SS |
