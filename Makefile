@@ -74,7 +74,7 @@ stitch: $(FLOW_BUILD)/stitched.odb
 hold: $(FLOW_BUILD)/hold.odb
 route: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/scripts/cts.tcl
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/scripts/cts.tcl flow/scripts/port_balance.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/scripts/cts.tcl
 
 $(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/cts.odb flow/scripts/scan_stitch.tcl
@@ -89,11 +89,21 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/hold.odb flow/scripts/global_route.tcl
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/scripts/detail_route.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/scripts/detail_route.tcl
 
+# extraction into SPEF, in a session that writes no database
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/scripts/extract.tcl
+	EXTRACT_STAGE=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/extract_$*.log flow/scripts/extract.tcl
+
+# hold repair on the routed database with buffers, rerouted incrementally
+$(FLOW_BUILD)/route_hold.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/scripts/route_hold.tcl flow/constraints/scan_free.sdc
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/route_hold.log flow/scripts/route_hold.tcl
+
 # setup repair on the extracted wires by flavor swaps, which move no wire
-$(FLOW_BUILD)/eco_swaps.txt: $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl
+$(FLOW_BUILD)/eco_swaps.txt: $(FLOW_BUILD)/route_hold.odb flow/scripts/eco.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/scripts/eco.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_swaps.txt flow/scripts/eco_apply.tcl
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route_hold.odb $(FLOW_BUILD)/eco_swaps.txt flow/scripts/eco_apply.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco_apply.log flow/scripts/eco_apply.tcl
 
 # the macros have no layout of their own, so they stay empty in the stream
@@ -109,25 +119,67 @@ $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/klayout.lyt
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > logs/gds_$*.log 2>&1 || (tail logs/gds_$*.log; exit 1)
 
-# hand-off views: abstract, timing models and parasitics at each corner,
-# netlist and constraints
-views: $(FLOW_BUILD)/views/doppler_engine_slow.lib $(FLOW_BUILD)/views/doppler_engine_fast.lib
+# hand-off views: stream, abstract and netlist, timing models and parasitics
+# at each corner, constraints of each mode
+VIEWS := $(FLOW_BUILD)/views
 
-$(FLOW_BUILD)/views/doppler_engine_%.lib: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log flow/scripts/views.tcl
+views: $(FLOW_BUILD)/final.gds $(VIEWS)/doppler_engine.lef $(VIEWS)/doppler_engine.v \
+  $(VIEWS)/doppler_engine_slow.lib $(VIEWS)/doppler_engine_fast.lib \
+  $(VIEWS)/doppler_engine_func.sdc $(VIEWS)/doppler_engine_shift.sdc
 
-hist-report: $(FLOW_BUILD)/placed.odb flow/scripts/hist_report.tcl
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/hist_report.log flow/scripts/hist_report.tcl
+$(VIEWS)/doppler_engine.lef $(VIEWS)/doppler_engine.v &: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl flow/scripts/settings.tcl
+	mkdir -p $(FLOW_BUILD)/logs
+	VIEW=abstract $(OPENROAD) -log $(FLOW_BUILD)/logs/views_abstract.log flow/scripts/views.tcl
+
+$(VIEWS)/doppler_engine_%.lib $(VIEWS)/doppler_engine_%.spef: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl $(COMMON)
+	mkdir -p $(FLOW_BUILD)/logs
+	VIEW=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log flow/scripts/views.tcl
+
+$(VIEWS)/doppler_engine_%.sdc: $(VIEWS)/doppler_engine_slow.spef flow/scripts/views.tcl $(COMMON)
+	VIEW=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log flow/scripts/views.tcl
+
+# the hand-off views tried as the top level would take them: the committed
+# ones unless told otherwise
+INTEGRATION_VIEWS ?= views
+INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/doppler_engine.lef
+INTEGRATION_LOG := $(FLOW_BUILD)/logs/integration_check
+
+.PHONY: integration-check integration-check-bad
+
+integration-check: scripts/integration_check.tcl $(INTEGRATION_LEF) $(INTEGRATION_VIEWS)/doppler_engine_slow.lib $(INTEGRATION_VIEWS)/doppler_engine_fast.lib
+	mkdir -p $(FLOW_BUILD)/logs
+	INTEGRATION_LEF=$(INTEGRATION_LEF) INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_WORK=$(FLOW_BUILD)/integration \
+	  $(OPENROAD) -log $(INTEGRATION_LOG).log scripts/integration_check.tcl
+
+# the check must fail on a built abstract with irq left out and ascan_valid
+# moved to the east edge
+integration-check-bad: scripts/integration_check.tcl tests/cases/abstract_broken/break_abstract.tcl \
+  $(VIEWS)/doppler_engine.lef $(VIEWS)/doppler_engine_slow.lib $(VIEWS)/doppler_engine_fast.lib
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/integration_bad
+	tclsh tests/cases/abstract_broken/break_abstract.tcl $(VIEWS)/doppler_engine.lef $(FLOW_BUILD)/integration_bad/doppler_engine.lef
+	! INTEGRATION_LEF=$(FLOW_BUILD)/integration_bad/doppler_engine.lef INTEGRATION_VIEWS=$(VIEWS) INTEGRATION_WORK=$(FLOW_BUILD)/integration_bad \
+	  $(OPENROAD) -log $(INTEGRATION_LOG)_bad.log scripts/integration_check.tcl
+	grep -q "^FAIL pins: .* 1 (irq) missing from the LEF" $(INTEGRATION_LOG)_bad.log
+	grep -q "^FAIL pin_sides: .* 1 (ascan_valid (east, wanted west)) misplaced" $(INTEGRATION_LOG)_bad.log
+	grep -q "^FAIL link: .* 1 (irq) of its port bits without a wire" $(INTEGRATION_LOG)_bad.log
+	grep -q "^integration check: FAIL" $(INTEGRATION_LOG)_bad.log
+
+HIST_STAGE ?= placed
+
+hist-report: $(FLOW_BUILD)/$(HIST_STAGE).odb flow/scripts/hist_report.tcl
+	HIST_STAGE=$(HIST_STAGE) $(OPENROAD) -log $(FLOW_BUILD)/logs/hist_report.log flow/scripts/hist_report.tcl
 
 # floorplan and scan targets, on the placed database unless told otherwise
 CHECK_ODB ?= $(FLOW_BUILD)/placed.odb
 
 check-floorplan: $(CHECK_ODB) scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_BUILD)/logs
 	CHECK_INPUT=$(CHECK_ODB) $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# the check must reject a floorplan that breaks the targets
+# the check must reject a floorplan that breaks the targets, placed or routed
 BAD_FLOORPLAN := tests/cases/floorplan_bad/doppler_engine.def
-check-floorplan-bad: scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
+BAD_ROUTED := tests/cases/floorplan_bad/routed/doppler_engine.def
+check-floorplan-bad: scripts/check_floorplan.tcl $(BAD_FLOORPLAN) $(BAD_ROUTED)
 	mkdir -p $(FLOW_BUILD)/logs
 	! CHECK_INPUT=$(BAD_FLOORPLAN) $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl
 	grep -q "^FAIL macro_u_line_buffer: .*drawn MY" $(FLOW_BUILD)/logs/check_floorplan_bad.log
@@ -136,6 +188,14 @@ check-floorplan-bad: scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
 	grep -q "^FAIL scan_flops" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep -q "^FAIL supply_pins" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep -q "^floorplan check: [0-9]* failed" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	! CHECK_INPUT=$(BAD_ROUTED) $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log scripts/check_floorplan.tcl
+	grep -q "^FAIL bank_channels: .*u_tile_bank3 under u_tile_bank2 0.00 um" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
+	grep -q "^FAIL keep_out: .*slvt_inverter" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
+	grep -q "^FAIL signal_wires: .*1 above M7 slvt_link" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
+	grep -q "^FAIL scan_chains: 1 of 3 scan inputs open" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
+	grep -q "^FAIL chain_list: .*3 links differ" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
+	grep -q "^FAIL vt_mix: 2 of 6 cells SLVT" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
+	grep -q "^floorplan check: [0-9]* failed" $(FLOW_BUILD)/logs/check_floorplan_bad_routed.log
 
 early: $(CHECK_ODB)
 	signoff run signoff/doppler_engine.toml --early $(CHECK_ODB)
@@ -143,14 +203,26 @@ early: $(CHECK_ODB)
 # the whole sign-off on the routed design, then the project's own checks;
 # RECORD=--record renews runs/signoff.csv
 RECORD ?=
-signoff: $(FLOW_BUILD)/final.gds views
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.spef views
 	signoff run signoff/doppler_engine.toml $(RECORD)
 	$(MAKE) hist-report scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
-	  clock-report clock-report-bad CLOCK_ODB=$(FLOW_BUILD)/final.odb
+	  clock-report clock-report-bad integration-check integration-check-bad \
+	  HIST_STAGE=final SCAN_NETLIST=$(FLOW_BUILD)/final.v CLOCK_ODB=$(FLOW_BUILD)/final.odb
+
+# the source checks run beside the flow, which holds the machine's other
+# cores from synthesis through global placement
+CI_THREADS ?= 10
+
+.PHONY: ci-sources ci-flow
 
 ci:
+	$(MAKE) -j2 --output-sync=target ci-sources ci-flow
+
+ci-sources:
 	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
-	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0
+
+ci-flow:
+	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0 THREADS=$(CI_THREADS)
 
 # own checks: four-state reset, scan shift, clock trees
 OWN_CHECKS := build/own_checks
@@ -172,9 +244,11 @@ reset-xcheck-bad: scripts/reset_xcheck.sh tb/reset_xcheck_tb.v
 	grep -q "^reset xcheck: FAIL, [0-9]* unknown samples" $(OWN_CHECKS)/reset_xcheck_bad.log
 
 # the stitching stage writes the netlist and the chain list beside its database
-scan-shift: $(FLOW_BUILD)/stitched.odb scripts/scan_shift.py tb/scan/scan_shift_tb.v
+SCAN_NETLIST ?= $(FLOW_BUILD)/stitched.v
+
+scan-shift: $(SCAN_NETLIST) scripts/scan_shift.py tb/scan/scan_shift_tb.v
 	mkdir -p $(OWN_CHECKS)
-	python3 scripts/scan_shift.py --netlist $(FLOW_BUILD)/stitched.v --chains $(FLOW_BUILD)/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_BUILD)/scan_chains.txt \
 	  --work $(OWN_CHECKS)/scan_shift > $(OWN_CHECKS)/scan_shift.log 2>&1 || (tail -n 40 $(OWN_CHECKS)/scan_shift.log; exit 1)
 	grep "^scan shift:" $(OWN_CHECKS)/scan_shift.log
 

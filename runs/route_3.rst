@@ -144,3 +144,40 @@ and its GDS was streamed again. Sign-off has not yet been run on that pair.
 
 The verdict line of the run was SIGNOFF FAIL because eleven pending rows had
 become stale (their checks pass); they were removed after the run.
+
+Routing, DRC and LVS on the final database with the patches
+-----------------------------------------------------------
+
+``signoff run signoff/doppler_engine.toml -D flow=build/run3 -D layout=final
+--only routing,drc,lvs`` on the final database of 13:23 and its GDS of 13:37
+(the swaps applied to the routed database in a fresh session):
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 213 s
+           fail pending/*: nothing fails under the pending row doppler_engine:lvs: remove the row
+   OPEN  drc          3 of 4 items passed, 558 s
+           fail rule/M6.W.2: 378 of 'Max. vertical width of M6 : 640nm' at (115.98, 165.08) ...
+           note: 45080 markers lie in 15 rules that stock blocks break too, and are not judged
+   OPEN  routing      4 of 5 items passed, 1325 s
+           fail rules/Metal_Spacing/M4: 2 ... inst:u_tile_bank1.u_macro and
+                u_tile_bank0.macro_read_data[0] at 132.960 185.448 um, inst:u_tile_bank3.u_macro
+                and u_tile_bank2.macro_read_data[0] at 62.338 185.448 um
+
+With the patches kept, the GDS matches the database, the ~10,400 corner
+markers are gone, and V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M4.S.2 and M2.S.2
+are gone from the deck's windows. Two classes remain.
+
+M6.W.2 is not confined to the window at x 115 to 124 um. Its 378 markers
+spread over every window drawn, one at each M6 landing of the supply's via
+stacks from the M5 straps to the M8 straps. The stack took one cut row for
+each 0.114 um of the 1.6 um M8 strap, 14 rows, so its M6 landing was 1.536 um
+tall, where M6 allows 0.64 um across its preferred direction. The grid's
+M5-to-M8 connection now keeps four rows (``-max_rows 4``, an M6 landing of
+0.396 um).
+
+The two M4 markers are the ones that the router left, where the lowest
+read-data pin of the upper tile bank of each column lies against the
+obstruction of the bank below, which abutted it. The lower banks now stand
+2.16 um lower, a channel that the two halos fill, so no row or cell enters
+it.

@@ -98,6 +98,7 @@ proc walk_clock {port} {
 proc arrival_range {pins corner} {
   set smallest ""
   set largest ""
+  set ::arrival_sum 0.0
   foreach pin $pins {
     utl::redirectStringBegin
     report_arrival -scene $corner -digits 3 $pin
@@ -105,6 +106,7 @@ proc arrival_range {pins corner} {
     if {![regexp {\([^ ]+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text - - late]} {
       error "no rise arrival at [get_full_name $pin]: $text"
     }
+    set ::arrival_sum [expr {$::arrival_sum + $late}]
     if {$smallest eq "" || $late < [lindex $smallest 0]} {
       set smallest [list $late [get_full_name $pin]]
     }
@@ -181,6 +183,7 @@ foreach corner {slow fast} {
       }
     }
     lassign [arrival_range $flops $corner] low high
+    dict set ::mean_arrival $clock,$corner [expr {$::arrival_sum / [llength $flops]}]
     puts [format "%s %s flops:  insertion %.1f to %.1f ps (%s, %s)" $clock $corner \
       [lindex $low 0] [lindex $high 0] [lindex $low 1] [lindex $high 1]]
     if {[llength $macros] > 0} {
@@ -206,6 +209,72 @@ foreach corner {slow fast} {
       [format "register to register %.1f ps, limit %.1f ps" $skew $limit]
   }
 }
+
+# port registers within 5% of the period of the mean arrival at all
+# flops, at each corner; the arrivals here include the clock port's driver,
+# which moves the mean and every register alike
+source flow/scripts/port_registers.tcl
+set registers [port_registers $block]
+foreach corner {slow fast} {
+  foreach clock {core_clk ring_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[dict exists $registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        lassign [lindex [arrival_range [list $pin] $corner] 0] late name
+        lappend arrivals [list $late $name]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      result port_window_${clock}_$corner 0 "no port registers found"
+      continue
+    }
+    set mean [dict get $::mean_arrival $clock,$corner]
+    set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    set worst {0 ""}
+    set over 0
+    foreach entry $arrivals {
+      set offset [expr {[lindex $entry 0] - $mean}]
+      if {abs($offset) > $window} {
+        incr over
+      }
+      if {abs($offset) > abs([lindex $worst 0])} {
+        set worst [list $offset [lindex $entry 1]]
+      }
+    }
+    result port_window_${clock}_$corner [expr {$over == 0}] \
+      [format "%d of %d port registers over %.1f ps from the mean of %.1f ps, worst %+.1f ps at %s" \
+        $over [llength $arrivals] $window $mean [lindex $worst 0] [lindex $worst 1]]
+  }
+}
+
+# clock pin slew; the limit of 60 ps holds at TT, which this session does
+# not load, so the slow corner's figure is shown as an upper bound
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > 60.0} {
+    incr over
+  }
+}
+puts [format "clock pin slew, worst corner: %.1f ps at %s, %d pins over 60 ps" \
+  [lindex $slews 0 0] [lindex $slews 0 1] $over]
+
+# hold buffers, by the resizer's names
+set hold_count 0
+set hold_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+puts [format "hold buffers: %d, %.1f um2" $hold_count $hold_area]
 
 if {$failures > 0} {
   puts "clock report: FAIL, $failures failed"

@@ -73,3 +73,8 @@ min = 2.0
 [[goal]]
 figure = "bench_unwrap_cycles_per_pixel"
 max = 3.5
+
+# outline fixed at RTL freeze: 56% starting utilization, 1 : 1.5
+[[goal]]
+figure = "die_area_um2"
+max = 49000

@@ -76,3 +76,16 @@ max = 270.55
 [[goal]]
 figure = "core_area_um2"
 max = 48029
+
+# hand-off views, committed copies of what make views builds
+[[rebuilt]]
+committed = "views/doppler_engine.lef"
+built = "$flow/views/doppler_engine.lef"
+
+[[rebuilt]]
+committed = "views/doppler_engine_slow.lib"
+built = "$flow/views/doppler_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/doppler_engine_fast.lib"
+built = "$flow/views/doppler_engine_fast.lib"

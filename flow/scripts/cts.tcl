@@ -28,10 +28,42 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# each clock gate stands at the centre of the registers that it drives, so
+# that its branch starts among its sinks rather than where its enable logic
+# pulled it in placement
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+  incr moved
+}
+puts "$moved clock gates moved to their sinks"
+detailed_placement
+
 # the gated branches get as many levels as the free ones, to keep the skew
-# between them, and the hold buffers that it costs, small
+# between them, and the hold buffers that it costs, small; clusters of at
+# most 12 sinks within 20 um keep the leaf slew under the limit at TT
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -balance_levels -repair_clock_nets
 
 proc distance {pin flop} {
   set box_a [$pin getBBox]
@@ -64,6 +96,11 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+source flow/scripts/port_balance.tcl
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -2,7 +2,7 @@ source flow/scripts/load.tcl
 
 # the routed database, timed in the functional mode on its own extracted wires
 set ::clock_tree_built 1
-open_stage $::env(FLOW_BUILD)/route.odb
+open_stage $::env(FLOW_BUILD)/route_hold.odb
 set_cell_choice 0
 
 define_process_corner -ext_model_index 0 X

@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 read_libraries
-read_db $::env(FLOW_BUILD)/route.odb
+read_db $::env(FLOW_BUILD)/route_hold.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -28,4 +28,5 @@ global_connect
 check_supply
 
 write_def $::env(FLOW_BUILD)/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(FLOW_BUILD)/final.v
 write_db $::env(FLOW_BUILD)/final.odb

@@ -41,12 +41,20 @@ dict for {unit area} $unit_area {
 # buffers from synthesis go; repair inserts its own after placement
 remove_buffers
 
-# core from the utilization and aspect targets
+# the outline is fixed since the RTL freeze: the core that the freeze's
+# synthesis gave at the 56% start and 1 : 1.5; the stage stops if the
+# synthesized area no longer fits that start (within 0.1%, the rounding of
+# the freeze's core to whole sites and rows)
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "start utilization %.3f of the fixed core, at most %.3f" $start_utilization $core_utilization]
+if {$start_utilization > 1.001 * $core_utilization} {
+  error [format "synthesized area %.1f um2 fills %.1f%% of the fixed core, more than the %.0f%% start" \
+    [expr {$cell_area + $macro_area}] [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
+}
 set x0 $die_margin
 set y0 $die_margin
 set x1 [expr {$x0 + $core_width}]
@@ -121,13 +129,15 @@ puts [format "lanes %.1f um, unwrapper %.1f um" $lanes_width $unwrapper_width]
 place_at $line_buffer $x0 [expr {$y1 - $bank_height}] MY ceil floor
 place_at $delay_buffer $x0 $y0 MY ceil ceil
 
-# tile columns facing each other across the unwrapper
+# tile columns facing each other across the unwrapper; the lower bank of
+# each column stands a channel below the upper one, since the upper bank's
+# lowest pin on M4 is too close to the lower bank's obstruction when they abut
 set pair1_x [expr {$x0 + $bank_width + $lanes_width}]
 place_at $tile_bank2 $pair1_x [expr {$y1 - $bank_height}] MY
-place_at $tile_bank3 $pair1_x [expr {$y1 - 2 * $bank_height}] MY
+place_at $tile_bank3 $pair1_x [expr {$y1 - 2 * $bank_height - $bank_channel}] MY
 set pair0_x [expr {$pair1_x + $bank_width + $unwrapper_width}]
 place_at $tile_bank0 $pair0_x [expr {$y1 - $bank_height}] R0
-place_at $tile_bank1 $pair0_x [expr {$y1 - 2 * $bank_height}] R0
+place_at $tile_bank1 $pair0_x [expr {$y1 - 2 * $bank_height - $bank_channel}] R0
 
 # queue on the east edge, facing the strip that holds its port registers
 place_at $queue [expr {$x1 - $queue_width}] [expr {$y1 - $queue_height}] R0

@@ -17,16 +17,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-if {$::env(REPAIR_TIMING)} {
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
-  detailed_placement
-  check_placement -verbose
-  global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/logs/congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
+# no timing repair here: hold is repaired on the routed wires and setup by
+# flavor swaps after that, both on extracted parasitics
 
 # diodes where the long nets need them, while the routes are still global
 repair_antennas -iterations 5 -ratio_margin 20

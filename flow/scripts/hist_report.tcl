@@ -1,6 +1,20 @@
 source flow/scripts/load.tcl
-open_stage $::env(FLOW_BUILD)/placed.odb
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(HIST_STAGE)] ? $::env(HIST_STAGE) : "placed"}]
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
+open_stage $::env(FLOW_BUILD)/$stage.odb
+
+# extracted wires where the stage has them, else estimates from placement
+set spef $::env(FLOW_BUILD)/$stage.spef
+if {[file exists $spef]} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set parasitics "extracted ($spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 # the histogram keeps its own level in the netlist; find its instance path
 set netlist [open $::env(SYNTH_NETLIST)]
@@ -59,6 +73,7 @@ set inbound [find_timing_paths -to $registers -path_delay max -corner slow -grou
 set inbound_slack [sta::time_sta_ui [[lindex $inbound 0] slack]]
 
 puts ""
+puts "database            $stage.odb, parasitics $parasitics"
 puts "histogram instance  $histogram"
 puts [format "cells               %d (%d registers)" $count [llength $registers]]
 puts [format "cell area           %.1f um2" $area]

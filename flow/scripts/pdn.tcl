@@ -16,8 +16,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # via arrays between M5 and M8 and between M8 and M9 are spread out, because
-# the default arrays break the cut spacing of V6 and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# the default arrays break the cut spacing of V6 and V8; the stack from M5
+# to M8 keeps four rows, since its M6 landing must stay under 0.64 um tall
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins are M4 bars, reached from the M5 straps above them

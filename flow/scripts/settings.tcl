@@ -1,9 +1,15 @@
 # floorplan
 set core_utilization 0.56
 set core_aspect 1.5
+# the core of the RTL freeze (56% start, 1 : 1.5), held from then on
+set frozen_core_width 178.956
+set frozen_core_height 268.380
 set die_margin 1.08
 set site asap7sc7p5t
 set macro_halo 1.08
+# between vertically stacked tile banks; the halos fill it, so it holds
+# no row and only wires
+set bank_channel 2.16
 set queue_strip 10.0
 # the channel between the bank columns also carries the ports of all four banks
 set unwrapper_min_width 15.0
@@ -16,6 +22,9 @@ set pin_layer_vertical M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
+
+# hold margin of the routed repair, on the flow's own extraction
+set route_hold_margin 8
 
 # fill in both flavors, since a row beside an SLVT cell takes SLVT fill
 set filler_cells {}

@@ -1,0 +1,304 @@
+Integration
+===========
+
+``doppler_engine`` is handed to the processor's top level as one hard macro on
+ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
+figures below come from the views of run route-3 (commit 932dbb0, RTL of commit
+c5a4050) and from that run's sign-off. The block is not signed off. At the
+time of these views it misses hold by 5.3 ps at FF in the functional mode and
+by 19.9 ps on two scan inputs in the shift mode, its clock tree misses
+sign-off's limits on port-register skew and clock slew, and the stream of its
+current database has not yet been through DRC and LVS. The figures will change
+with the run that closes them.
+
+Views
+-----
+
+``make views`` builds every view from the routed database of the flow's build
+folder (``FLOW_BUILD``, by default ``build/flow``). The stream stays in that
+folder, and the other views go into its ``views`` folder.
+The abstract and the two timing models are committed under ``views/``, each
+with its generator named in its first line, and sign-off compares the
+committed copies with the ones just built.
+
+===================  =====================================  ==========================
+View                 File                                   Committed
+===================  =====================================  ==========================
+Stream               ``final.gds``                          no
+Abstract             ``doppler_engine.lef``                 ``views/``
+Timing model, SS     ``doppler_engine_slow.lib``            ``views/``
+Timing model, FF     ``doppler_engine_fast.lib``            ``views/``
+Netlist              ``doppler_engine.v``                   no
+Parasitics           ``doppler_engine_slow.spef``,          no
+                     ``doppler_engine_fast.spef``
+Constraints          ``doppler_engine_func.sdc``,           no
+                     ``doppler_engine_shift.sdc``
+===================  =====================================  ==========================
+
+The stream holds the fakeram macros as empty cells, since the kit has no
+layout for them. The netlist leaves out fill, decap and tap cells, which have
+no function. The kit has one set of extraction rules, so the two parasitics
+files come from the same extraction and differ only in their date line. The constraints
+of each mode are the block's sign-off constraints as OpenROAD reads them and
+``write_sdc`` writes them, with the input drivers and the output loads of the
+specification. Their port delays count from the clock pin of one register near
+the mean clock arrival (``-reference_pin``), so they follow the tree's delay
+at every corner.
+
+Outline and placement
+---------------------
+
+The macro is 181.116 um wide and 270.540 um tall (49,000 um\ :sup:`2`), with
+its origin at its lower-left corner. It is placed R0, never mirrored or turned,
+since the pin sides below are part of the floorplan of the processor. Its
+origin should lie on a multiple of 8.64 um from the top's die origin in x and
+in y. That
+point is on the kit's row grid (0.27 um), site grid (0.054 um) and on every
+routing track pitch from M1 to M9, so every signal pin falls on a track of the
+top's grid when the top's tracks start where the kit's track script starts
+them.
+
+Pins
+----
+
+Every signal pin is a rectangle on the block's edge, 0.084 um deep and
+0.024 um wide. Coordinates are from the block's origin, at the pins' centers.
+
+==================================  =====  ======  ======  =========================
+Ports                               Pins   Edge    Layer   Span (um)
+==================================  =====  ======  ======  =========================
+``ascan_*``                         63     west    M4      y = 132.252 to 138.204
+``vel_*``, ``irq``                  39     east    M4      y = 97.116 to 100.764
+``ring_in_*``, ``ring_out_*``,      51     south   M5      x = 88.188 to 92.988
+``scan_*``
+``core_clk``, ``core_reset_n``,     4      north   M5      x = 43.260 to 43.548
+``ring_clk``, ``ring_reset_n``
+==================================  =====  ======  ======  =========================
+
+The pins of each edge lie two tracks apart. The block's obstructions cover
+M1 to M8 over the whole outline, so the top routes no wire over the block
+below M9 and reaches each pin from outside the edge.
+
+Power
+-----
+
+The block's grid has followpin rails on M1 and M2, straps on M5, a mesh on M8
+and vertical straps on M9. The M9 straps are the supply pins, and nothing else
+of the block is on M9, so the abstract has no obstruction there. Each strap is
+1.6 um wide and runs from y = 1.071 um to y = 269.469 um.
+
+====  ======  =====  ============================  ======
+Pin   Use     Layer  Strap left edges (um)         Straps
+====  ======  =====  ============================  ======
+VDD   power   M9     7.48 + 21.6 k, k = 0 to 7     8
+VSS   ground  M9     4.28 + 21.6 k, k = 0 to 8     9
+====  ======  =====  ============================  ======
+
+The top connects the pins with ``global_connect`` (pins ``VDD`` and ``VSS`` to
+its nets of those names) and lands its own M9 straps on them. A strap of the
+top that crosses the block lies on the center of a block strap of its own net,
+and overlaps it across the north or south edge, since the pins stop 1.071 um
+inside those edges. Any other M9 shape of the top over the outline must keep
+the M9 spacing from the straps.
+
+The specification allows a static drop of 2% on each rail, counted from the
+top's supply to every cell of the block, so the block's own drop from its M9
+pins and the top's drop to those pins must add up to at most 2%. The block's
+share was measured by sign-off with ideal supplies on the M9 pins, at the
+power of the workload below (run route-3). It rests on the assumed power of
+the SRAM macros and is an estimate.
+
+====  ===========================  ================================
+Rail  Block, pins to cells         Left to the top, supply to pins
+====  ===========================  ================================
+VDD   0.87% (6.12 mV)              1.13% (7.9 mV)
+VSS   0.68% (4.77 mV)              1.32% (9.2 mV)
+====  ===========================  ================================
+
+Clocks
+------
+
+Both clocks enter on the north edge and are asynchronous to each other. Each
+has its own tree inside the block, and the timing models give its insertion
+delay as the range of the tree's arcs from the clock pin to the registers
+(rising edge, without a driver at the pin). The sign-off columns give the mean
+clock arrival at the registers that sign-off reports, with the specification's
+driver (``BUFx4_ASAP7_75t_L``) at the clock pin. The port budgets count from
+that mean.
+
+=========  ===============  ===================  ===================  =============  =============
+Clock      Period           Models, SS (ps)      Models, FF (ps)      Sign-off, SS   Sign-off, FF
+=========  ===============  ===================  ===================  =============  =============
+core_clk   941 ps; 10 ns    361.1 to 495.5       225.7 to 319.8       426.7 ps       265.7 ps
+           in shift
+ring_clk   10 ns            307.9 to 393.9       197.6 to 265.4       346.4 ps       219.3 ps
+=========  ===============  ===================  ===================  =============  =============
+
+The clock pins load the top's tree with 9.44 fF (``core_clk``) and 8.81 fF
+(``ring_clk``) at SS, and 9.90 fF and 9.04 fF at FF. The top's registers that
+exchange data with the block should see each clock at the block's insertion
+delay, which the integration check below takes as the middle of the models'
+range: 428.3 ps at SS and 272.7 ps at FF for ``core_clk``, 350.9 ps and
+231.5 ps for ``ring_clk``.
+
+Resets
+------
+
+``core_reset_n`` and ``ring_reset_n`` are asynchronous and active low. Each
+passes a two-stage synchronizer into a synchronous reset of its own domain,
+and each domain's synchronized reset reaches the other domain as a
+synchronized level. Each reset must stay low for at least 100 ns, which covers
+two ``ring_clk`` edges for its synchronizer, two more for the other domain to
+see it, and the realignment of every handshake. Both are asynchronous to
+either clock, so they have no port budget, and either may be asserted alone or
+both together. Inside the block the path from each reset pin to its
+synchronizer's first stage is bounded to one core period. What a reset of one
+domain alone does is given in the specification under Clocks and resets.
+
+Modes and scan
+--------------
+
+==========  ===================  ==============================
+Mode        Case analysis        Clocks
+==========  ===================  ==============================
+func        ``scan_enable`` = 0  core 941 ps, ring 10 ns
+shift       ``scan_enable`` = 1  both 10 ns
+==========  ===================  ==============================
+
+Scan has eight chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0
+to 6 hold the core flops and shift on ``core_clk``, and chain 7 holds the
+ring-domain flops and shifts on ``ring_clk``, so no chain changes clock. The
+kit's scan flop has only an inverted output, so each flop inverts the bit that
+it passes on, and on run route-3 the chains of odd length invert while those
+of even length do not. ``scan_enable`` also drives every clock gate's test
+enable. Each ``scan_out`` bit is gated by ``scan_enable`` and is 0 in the functional
+mode. The stitching stage writes the order of every chain, one instance a line
+from ``scan_in`` to ``scan_out``, into ``scan_chains.txt`` beside its database.
+
+=====  ==========  ======  =========
+Chain  Clock       Flops   Inverts
+=====  ==========  ======  =========
+0      core_clk    2,440   no
+1      core_clk    2,441   yes
+2      core_clk    2,441   yes
+3      core_clk    2,440   no
+4      core_clk    2,441   yes
+5      core_clk    2,441   yes
+6      core_clk    2,441   yes
+7      ring_clk    2,445   yes
+=====  ==========  ======  =========
+
+The lengths are those of run route-3, and the shift simulation of its stitched
+netlist passed on all eight chains.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Each budget is the time that the outside takes of the clock period, counted
+from the mean clock arrival at the block's registers. The block meets its
+paths in the rest of the period, and the top must deliver inputs and take
+outputs within the budget. The minimum of every budget is 0 ps, so an input
+may change at the mean arrival and an output must be held until then.
+
+===================================  ======  ============  ==========  =========
+Ports                                Mode    Budget        Driver      Load
+===================================  ======  ============  ==========  =========
+``ascan_*`` inputs                   func    376 ps        BUFx4       -
+``ascan_ready``                      func    376 ps        -           5 fF
+``vel_ready``                        func    470 ps        BUFx4       -
+``vel_*`` outputs, ``irq``           func    470 ps        -           20 fF
+``ring_in_*``                        both    4.5 ns        BUFx4       -
+``ring_out_*``                       both    4.5 ns        -           10 fF
+every port                           shift   4.5 ns        BUFx4       10 fF,
+                                                                       20 fF on
+                                                                       ``vel_*``
+                                                                       and ``irq``
+===================================  ======  ============  ==========  =========
+
+The driver is the kit's ``BUFx4_ASAP7_75t_L`` at every input, the clocks
+included. The ``ascan`` budgets are short because the FFT engine abuts the
+west edge, and the velocity budgets allow for the channel between the east
+edge and the DMA writer.
+
+Timing models
+-------------
+
+The two timing models are of the functional mode, written by OpenROAD's
+``write_timing_model`` in one session for each corner from the routed
+database, its extracted parasitics and the functional constraints without
+input drivers. A driver at an input would be counted into every arc of that
+input, and with both corners in one session the fast model would take the
+slow corner's clock-to-output. Their setup, hold and clock-to-output arcs
+include the block's clock tree. The shift mode has no model, and the scan
+ports are timed from the netlist, the parasitics and the shift constraints.
+
+Time the models with propagated clocks. With an ideal clock OpenSTA takes the
+tree's delay out of the arcs again (a ``macro clock tree delay`` line in the
+path report). At SS the inputs' setup and the outputs' hold then read 361 ps
+worse, the tree's shortest arc, and the inputs' hold and the outputs' setup
+495 ps better, its longest. With both models loaded in one session and ideal
+clocks, the fast corner also took the slow model's tree.
+
+The seven SRAM macros (six ``fakeram_256x128`` and one ``fakeram7_2048x39``)
+have only a typical view, which the block uses at SS and FF alike with a 10%
+derate on its delays and checks. Every macro's inputs and read data are
+registered beside its pins, so no port arc of the models passes a macro. The
+block's internal paths to and from the macros, and the macros' power, rest on
+the typical view and the assumed macro power, and are estimates.
+
+Power at the workload
+---------------------
+
+Sign-off measures the power of the final netlist with its extracted
+parasitics at TT, in the functional mode, with the activity of the bench's
+sustained workload (114.6 us at 941 ps) on run route-3. The macros' share
+holds the specification's assumed 3 mW for each 256x128 macro and 4 mW for the
+2048x39 macro, 22 mW in all, so the total is an estimate. The activity comes
+from a simulation without cell delays, so glitches are not counted.
+
+=========================  ===========
+Figure                     Power (mW)
+=========================  ===========
+Total                      71.2
+Macros                     43.0
+Clock network              11.4
+Registers                  11.2
+Combinational logic        5.6
+Leakage, in the above      1.1
+=========================  ===========
+
+Integration check
+-----------------
+
+``make integration-check`` tries the committed abstract and models as the top
+level would. One OpenROAD session reads the kit's LEFs, the block's LEF and
+both models (one library for each corner), and compares the pins of the
+abstract and of the models with the ports of the RTL. It checks each pin's edge
+and layer against the table above, the obstructions of M1 to M8 over the whole outline
+and the supply pins on M9. It writes a top-level netlist with one instance of
+the block and every port wired to a top port of its name, links it in a die of
+400 by 400 um and places the block fixed, R0, at (103.68, 69.12) um. It then
+checks the place against the grids, every signal pin against the top's
+tracks, and the supply pins against the top's ``VDD`` and ``VSS`` after
+``global_connect``. Last it times every port group against its budget at each
+corner. The budgets, driver and loads come from the functional constraints,
+and the outside registers are clocked at the middle of each model's tree range.
+It prints a PASS or FAIL line for each item and a last line
+``integration check: PASS`` or ``integration check: FAIL``, and exits non-zero
+on any failure. ``make integration-check-bad`` runs it on a copy of the built
+abstract with ``irq`` left out and ``ascan_valid`` moved to the east edge, and
+passes only if the check fails on both, and on the link of ``irq``.
+
+On the views of run route-3 every item passed. The slacks rest on the timing
+models and are estimates.
+
+======================  =========================  =========================
+Ports                   Setup, hold at SS (ps)     Setup, hold at FF (ps)
+======================  =========================  =========================
+``ascan_*`` inputs      67.3, 96.5                 261.5, 50.7
+``ascan_ready``         308.4, 215.2               410.7, 117.0
+``vel_ready``           89.9, 136.6                236.1, 69.6
+``vel_*`` outputs       142.6, 206.7               292.7, 103.0
+``ring_in_*``           5,028.0, 106.7             5,102.0, 54.6
+``ring_out_*``          5,084.7, 81.1              5,148.9, 30.0
+======================  =========================  =========================

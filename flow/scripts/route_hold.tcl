@@ -1,0 +1,85 @@
+source flow/scripts/load.tcl
+
+# hold repair on the routed database, timed on its extracted wires; the
+# scan-free constraints time the functional paths, the chains and the
+# registers behind the clock gates at once, which neither sign-off mode
+# does in OpenSTA alone
+set ::env(SDC) flow/constraints/scan_free.sdc
+set ::clock_tree_built 1
+open_stage $::env(FLOW_BUILD)/route.odb
+check_constraints
+set_cell_choice 1
+read_spef -corner slow $::env(FLOW_BUILD)/route.spef
+read_spef -corner fast $::env(FLOW_BUILD)/route.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $route_hold_margin
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# new and resized cells, and the nets on their pins
+set changed [dict create]
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  dict set changed $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "route hold: [dict size $changed] cells added or resized, [dict size $nets] nets to reroute"
+
+# only the new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/logs/congestion_route_hold.rpt
+
+detailed_route \
+  -output_drc $::env(FLOW_BUILD)/logs/route_hold_drc.rpt -droute_end_iter 10 -verbose 1
+check_antennas
+save_stage route_hold_unfilled
+
+filler_placement $filler_cells
+global_connect
+check_supply
+
+save_stage route_hold
+write_def $::env(FLOW_BUILD)/route_hold.def
