@@ -205,8 +205,8 @@ early: $(CHECK_ODB)
 RECORD ?=
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.spef views
 	signoff run signoff/doppler_engine.toml $(RECORD)
-	$(MAKE) hist-report scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
-	  clock-report clock-report-bad integration-check integration-check-bad \
+	$(MAKE) hist-report scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-bad-registers \
+	  mutant-proofs mutant-proofs-bad clock-report clock-report-bad integration-check integration-check-bad \
 	  HIST_STAGE=final SCAN_NETLIST=$(FLOW_BUILD)/final.v CLOCK_ODB=$(FLOW_BUILD)/final.odb
 
 # the source checks run beside the flow, which holds the machine's other
@@ -242,6 +242,51 @@ reset-xcheck-bad: scripts/reset_xcheck.sh tb/reset_xcheck_tb.v
 	  tests/cases/irq_without_reset/irq_control.v > $(OWN_CHECKS)/reset_xcheck_bad.log 2>&1
 	grep -q "^  irq unknown at" $(OWN_CHECKS)/reset_xcheck_bad.log
 	grep -q "^reset xcheck: FAIL, [0-9]* unknown samples" $(OWN_CHECKS)/reset_xcheck_bad.log
+
+# the register check must find a reset register left unknown while every output
+# stays known, and the multiplexer form an unknown branch condition that Icarus
+# takes as false in the RTL
+.PHONY: reset-xcheck-bad-registers
+reset-xcheck-bad-registers: scripts/reset_xcheck.sh scripts/reset_registers.py tb/reset_xcheck_tb.v
+	mkdir -p $(OWN_CHECKS)
+	! RESET_XCHECK_WORK=$(OWN_CHECKS)/reset_xcheck_clear scripts/reset_xcheck.sh \
+	  tests/cases/clear_without_reset/irq_control.v > $(OWN_CHECKS)/reset_xcheck_clear.log 2>&1
+	grep -q "^form rtl: FAIL, 0 unknown output samples and [1-9][0-9]* unknown register" $(OWN_CHECKS)/reset_xcheck_clear.log
+	grep -q "^  dut.u_engine_control.u_irq_control.clear_request unknown at" $(OWN_CHECKS)/reset_xcheck_clear.log
+	! RESET_XCHECK_WORK=$(OWN_CHECKS)/reset_xcheck_decode scripts/reset_xcheck.sh \
+	  tests/cases/ring_decode_unqualified/ring_node.v > $(OWN_CHECKS)/reset_xcheck_decode.log 2>&1
+	grep -q "^form rtl: PASS" $(OWN_CHECKS)/reset_xcheck_decode.log
+	grep -q "^form muxes: FAIL, 0 unknown output samples and [1-9][0-9]* unknown register" $(OWN_CHECKS)/reset_xcheck_decode.log
+	grep -q "^  dut.u_engine_control.u_ring_node.data_phase unknown at" $(OWN_CHECKS)/reset_xcheck_decode.log
+	grep -q "^reset xcheck: FAIL, [0-9]* unknown samples" $(OWN_CHECKS)/reset_xcheck_decode.log
+
+# equivalence proofs and unit tests of the surviving mutants
+.PHONY: mutant-proofs mutant-proofs-bad tile-cycles
+PROOF_WORK := build/testwork
+
+mutant-proofs: scripts/mutant_proofs.py tests/proofs/mutants.json
+	mkdir -p $(PROOF_WORK)
+	python3 scripts/mutant_proofs.py --work $(PROOF_WORK)/proofs > $(PROOF_WORK)/mutant_proofs.log 2>&1 || (cat $(PROOF_WORK)/mutant_proofs.log; exit 1)
+	grep "^[a-z_0-9]*: \|^mutant proofs:" $(PROOF_WORK)/mutant_proofs.log
+
+# the proof must find the deliberately broken mode_valid not equivalent
+mutant-proofs-bad: scripts/mutant_proofs.py tests/proofs/mutants.json
+	mkdir -p $(PROOF_WORK)
+	! python3 scripts/mutant_proofs.py --list bad --work $(PROOF_WORK)/proofs_bad > $(PROOF_WORK)/mutant_proofs_bad.log 2>&1
+	grep -q "^mode_search_early_valid: not equivalent .*, expected equivalent" $(PROOF_WORK)/mutant_proofs_bad.log
+	grep -q "^  failed: output_mode_valid" $(PROOF_WORK)/mutant_proofs_bad.log
+	grep -q "^mutant proofs: FAIL, 1 of 1" $(PROOF_WORK)/mutant_proofs_bad.log
+
+# tile times of the workload as the RTL gives them, held by the bench from tests/cases/workload/tiles.hex
+TILE_BENCH := $(PROOF_WORK)/bench
+tile-cycles: tb/doppler_engine_tb.v $(RTL_FILES) scripts/tile_cycles.py
+	mkdir -p $(TILE_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --Mdir $(TILE_BENCH) --top-module doppler_engine_tb -o bench \
+	  tb/models/*.v $(RTL_FILES) tb/doppler_engine_tb.v > $(PROOF_WORK)/tile_bench_build.log 2>&1
+	$(TILE_BENCH)/bench +verilator+seed+1 +test=workload +case=workload +tiles=off +period_ns=0.941 \
+	  > $(PROOF_WORK)/tile_cycles.log 2>&1
+	python3 scripts/tile_cycles.py $(PROOF_WORK)/tile_cycles.log tests/cases/workload/tiles.hex
 
 # the stitching stage writes the netlist and the chain list beside its database
 SCAN_NETLIST ?= $(FLOW_BUILD)/stitched.v

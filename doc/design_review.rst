@@ -3,22 +3,25 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and a
 second time later by reading the plan and the requirements. Each row gives the
-failing case as found, its severity, the fix taken in the specification, and
-the test or run that covers it. The results of those runs are in the README
-and in runs/.
+failing case as found, its severity, the fix taken in the specification, the
+test or run that covers it, and its state: resolved, with the run that shows
+it, or open, with the reason. "Source checks" is the run of the sign-off design,
+bench, coverage and mutant checks in the run record "Source checks", section
+"Survivors answered", in which every bench run passes.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 30 23
+   :widths: 5 27 6 22 19 21
 
    * - Item
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR-1
      - The kit's SRAM models OR each write into the stored word, so a line-buffer
        word written 0x0F0 and then 0x10F reads 0x1FF, and queued marks of tile
@@ -28,6 +31,7 @@ First review
        and named as the macros' models in the sign-off configuration.
      - Bench run ``twice`` (one depth written with different data over three
        A-scans); the workload's several tiles per pair.
+     - Resolved: ``twice`` and ``workload`` pass (source checks).
    * - DR-2
      - With one head a level the pop loop needs about 3.7 to 4 cycles a pixel,
        over the 3.5-cycle budget.
@@ -37,6 +41,9 @@ First review
        becomes head; sized from a cycle trace of the plan.
      - The unwrapper trace (3.2 cycles a pixel or fewer on a seeded and a
        speckled tile) and ``unwrap_cycles_per_pixel`` of the workload.
+     - Resolved: the trace gives at most 3.134 cycles a pixel, the workload
+       3.2351 (source checks), and each of its timed tiles matches the frozen
+       RTL's count.
    * - DR-3
      - A 16-entry free-slot FIFO either deadlocks or loses slots, so the queue
        reports full near 1,060 live entries.
@@ -45,6 +52,7 @@ First review
        the popped slot.
      - Bench run ``queue``: a frontier that drains, refills and needs more than
        1,100 entries, then one that overflows 2,048.
+     - Resolved: ``queue`` passes (source checks).
    * - DR-4
      - A short last tile lets the next B-scan's first column overwrite a pair
        still being unwrapped.
@@ -53,12 +61,14 @@ First review
        slots absorb the wait.
      - Bench run ``boundaries``: last tiles of one, three and eleven new columns,
        at the line rate and back to back.
+     - Resolved: ``boundaries`` and ``boundaries_b2b`` pass (source checks).
    * - DR-5
      - A fully masked column leaves the next tile without a seed, and every
        later tile is masked.
      - high
      - A tile whose column 0 gives no seed is seeded from its best pixel.
      - Bench run ``darklayer`` (a fully masked A-scan inside a B-scan).
+     - Resolved: ``darklayer`` passes (source checks).
    * - DR-6
      - Flops behind a closed clock gate miss the synchronous reset, leaving list
        state that can loop forever.
@@ -66,6 +76,10 @@ First review
      - Every clock gate is open in reset; the histogram is cleared in reset.
      - Gate-level bench runs from random and all-ones starts; the four-state
        simulation after reset.
+     - Resolved: every bench run passes from three random starts and from all
+       ones on the synthesized and the final netlist (sign-off gatesim, run
+       route-3), and ``make reset-xcheck`` passes in the RTL and its multiplexer
+       form.
    * - DR-7
      - A reset of one domain alone creates or loses a configuration transfer,
        depending on toggle parity.
@@ -73,6 +87,7 @@ First review
      - Resets cross as synchronized levels, handshakes realign in reset, the
        ring re-sends the committed set after a core reset.
      - Bench run ``resets``.
+     - Resolved: ``resets`` passes (source checks).
    * - DR-8
      - The back end applies the next B-scan's settings to the last tile of the
        previous one.
@@ -81,35 +96,45 @@ First review
        reaches it.
      - Bench run ``boundaries`` (a commit between two B-scans that follow at
        once).
+     - Resolved: ``boundaries`` passes (source checks).
    * - DR-9
      - One handshake per ring write cannot keep pace with the ring.
      - medium
      - Registers stay in the ring domain; one commit handshake moves the set.
      - Bench run ``ring`` (back-to-back writes, then a commit, read back).
+     - Resolved: ``ring`` passes (source checks).
    * - DR-10
      - A 15-bit tile field cannot hold the turn range.
      - low
      - Store {1, k, phase}; clamp k to -4..3 and count.
      - Bench run ``darklayer`` (a phase ramp past four turns each way).
+     - Resolved: ``darklayer`` passes with its clamp counts checked (source
+       checks).
    * - DR-11
      - The queue does not fit its slot, and its pins have no room for port
        registers and hold buffers.
      - medium
      - A placement strip of about 10 um between the tile banks and the queue.
      - The floorplan check in CI and the macro and hold checks of sign-off.
+     - Open: the floorplan check passes (run place-2) and the sign-off macros
+       items pass (run route-3), but sign-off hold fails on the routed database
+       (-5.3 ps in func at tile bank 1's address register, -19.9 ps in shift on
+       scan inputs), and the hold repair by a routed ECO is not yet run
+       (signoff/pending).
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 30 23
+   :widths: 5 27 6 22 19 21
 
    * - Item
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R2-1
      - A commit between the unwrapper's load and the integrator's load gives one
        B-scan two settings.
@@ -118,6 +143,7 @@ Second review
        the next B-scan's first A-scan waits until both units have loaded it.
      - Bench run ``boundaries`` (a commit while the first tile of a B-scan is
        unwrapped).
+     - Resolved: ``boundaries`` passes (source checks).
    * - R2-2
      - A dark layer across a tile leaves the pixels beyond it unqueued, and the
        loss repeats tile after tile.
@@ -125,6 +151,7 @@ Second review
      - When the queue empties, a scan in column order seeds the next unqueued
        pixel at or above the floor at k = 0, until the tile ends.
      - Bench run ``darklayer``.
+     - Resolved: ``darklayer`` passes (source checks).
    * - R2-3
      - After a core reset in mid B-scan the input restarts at an arbitrary beat
        and the rest of the B-scan uses reset settings.
@@ -132,9 +159,11 @@ Second review
      - After a core reset, beats are discarded until one with ``ascan_first`` and
        ``ascan_bscan_start``.
      - Bench run ``resets`` (a core reset in mid A-scan).
+     - Resolved: ``resets`` passes (source checks).
    * - R2-4
      - An offset above 768 gives fewer than 256 band pixels and exposes stale
        delay-buffer words.
      - medium
      - Offsets above 768 are taken as 768 at the input.
      - Bench run ``malformed`` (offsets 768, 769 and 1,023).
+     - Resolved: ``malformed`` passes (source checks).

@@ -72,6 +72,26 @@ pixel. Every run prints ``bscan_wait_cycles``, the longest time that
 ``ascan_ready`` was low between beat 0 and beat 1 of a B-scan's first A-scan, over
 the B-scan starts that it checks.
 
+The budget alone cannot see a change that only moves the unwrapper's rate, so
+each timed tile is also held to an exact count. A run prints ``INFO tile time``
+for every full tile that it times, and where the case folder holds
+``tiles.hex`` (64-bit words: bits 63:48 the B-scan, 47:32 the tile in it, 31:0
+the cycles), every timed tile must match its word in order, and the number of
+timed tiles must equal the number of words. The counts are those of the frozen
+RTL. Workload runs from two other random start states under Verilator gave the
+same counts. ``make tile-cycles`` builds the bench, runs the
+workload with ``+tiles=off`` and writes ``tests/cases/workload/tiles.hex`` with
+``scripts/tile_cycles.py``. It must be run again, with a reason in runs/, after
+any RTL change that moves the rate. The cycle trace of the plan
+(``doc/unwrap_trace.txt``) models the planned structure on tiles of its own,
+so it cannot give these counts. Only the workload holds a ``tiles.hex``.
+
+===========  ======  ======  ======  ======  ======  ======
+Workload     B0 T0   B0 T1   B1 T0   B1 T1   B2 T0   B2 T1
+===========  ======  ======  ======  ======  ======  ======
+Tile cycles  12,732  10,193  11,713  9,868   13,251  10,360
+===========  ======  ======  ======  ======  ======  ======
+
 Flow control
 ------------
 
@@ -125,28 +145,35 @@ twice           one line-buffer depth written with different data three times
 Own checks
 ----------
 
-Three scripts check what the sign-off command does not: that no control output
-is unknown after reset, that every scan chain shifts, and how well the clock
-trees are balanced. Each prints one PASS or FAIL line, exits non-zero on
-failure, and fails when an input is missing, a tool stops or a report line cannot
-be read. Each has a bad input on which it must fail.
+Four scripts check what the sign-off command does not: that no control output
+or control register is unknown after reset, that every scan chain shifts, how
+well the clock trees are balanced, and whether the mutants that survive the
+sign-off mutant check change any output. Each prints one PASS or FAIL line,
+exits non-zero on failure, and fails when an input is missing, a tool stops, a
+proof is undecided or a report line cannot be read. Each has a bad input on
+which it must fail.
 
-===================  ==========================================  ==================================
-Target               Input                                       Bad input (target with ``-bad``)
-===================  ==========================================  ==================================
-``reset-xcheck``     the RTL of ``design.json``                  ``irq_without_reset``
-``scan-shift``       ``stitched.v`` and ``scan_chains.txt``      ``scan_chain_broken``, made from
-                     from the scan stitching stage               the stitched netlist at check time
-``clock-report``     the database after clock tree synthesis     the placed database, which has
-                     (``CLOCK_ODB``, later the routed one)       ideal clocks
-===================  ==========================================  ==================================
+======================  ==========================================  ==================================
+Target                  Input                                       Bad input (target with ``-bad``)
+======================  ==========================================  ==================================
+``reset-xcheck``        the RTL of ``design.json``                  ``irq_without_reset``;
+                                                                    ``clear_without_reset`` and
+                                                                    ``ring_decode_unqualified``
+                                                                    (``reset-xcheck-bad-registers``)
+``scan-shift``          ``stitched.v`` and ``scan_chains.txt``      ``scan_chain_broken``, made from
+                        from the scan stitching stage               the stitched netlist at check time
+``clock-report``        the database after clock tree synthesis     the placed database, which has
+                        (``CLOCK_ODB``, later the routed one)       ideal clocks
+``mutant-proofs``       the RTL modules of the surviving mutants    a ``mode_valid`` raised after the
+                        and ``tests/proofs/``                       third group of bins
+======================  ==========================================  ==================================
 
-The bad inputs are kept in ``tests/cases/``.
+The bad inputs are kept in ``tests/cases/`` and ``tests/proofs/mutants.json``.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/reset_xcheck.sh`` simulates the RTL in Icarus with
+``scripts/reset_xcheck.sh`` simulates the design in Icarus with
 ``tb/reset_xcheck_tb.v``, the memory models of ``tb/models/`` and a behavioural
 model of the clock-gate cell (``tb/models/ICGx1_ASAP7_75t_L.v``, for simulation
 only). Every register and memory word starts unknown. Both clocks run from time 0
@@ -169,13 +196,54 @@ Output                                       Clock       Must be 0 or 1
 ===========================================  ==========  ==================================
 
 Data ports may be unknown while their valid is low, because the interface does
-not define them then. Icarus takes an unknown ``if`` or ``case`` condition as
-false, so an unknown register that only steers a branch can go unseen here. The
-sign-off gate-level runs from random and all-ones starts cover that case. Each
-reset alone, resets in mid-traffic and the first access after a reset are in the
-bench's ``resets`` run. The bad input is ``irq_control.v`` with the reset of
-``irq`` removed, which ``reset-xcheck-bad`` puts in place of the design file and
-which must leave ``irq`` unknown.
+not define them then. Every core_clk edge also samples, by hierarchical path,
+every register that the RTL resets and the enable of every clock gate, 474
+register slices and 58 enables. The list is written at check time by
+``scripts/reset_registers.py`` from the RTL of ``design.json`` as Yosys reads
+it: a register counts when Yosys finds a synchronous reset on it whose signal is
+``core_rst`` or ``ring_rst`` of its module, alone or in an OR. Each sample is a
+four-state comparison (``^value === 1'bx``), so an unknown or floating bit
+fails.
+
+Icarus takes an unknown ``if`` condition as false and an unknown ``case``
+selector as matching no item. In the RTL, a register loaded under such a
+condition keeps its old value and looks known, where silicon could take either
+branch. The check therefore runs twice. The first run simulates the RTL as
+written. The second simulates the same design after Yosys has turned every
+``if`` and ``case`` into multiplexers (``proc``, ``memory_map``, ``pmuxtree``),
+where an unknown select gives an unknown result unless both inputs agree, so the
+unknown reaches the register and the register samples fail. Both runs must
+pass.
+
+What the check can still miss:
+
+- registers without a reset (data, pipeline payloads, the arrays of the
+  quality queue and the word cache) and memory words, which may stay unknown
+  and are seen only where they reach a sampled output or register within the
+  2.5 us of idle inputs,
+- a register reset only by a signal other than ``core_rst`` or ``ring_rst``
+  (for example a count cleared by a start pulse alone), which is not in the
+  list,
+- unknown combinational control that reaches no sampled register or output in
+  the window,
+- reconvergent unknowns in the multiplexer form (``x & ~x`` stays unknown there
+  although silicon gives 0), which can only make it fail falsely; no such
+  failure was seen,
+- behaviour under traffic, a reset of one domain alone and resets of other
+  lengths.
+
+The sign-off gate-level runs from three random starts and from all ones cover
+the non-reset state under traffic, and the bench's ``resets`` run covers each
+reset alone, resets in mid-traffic and the first access after a reset.
+
+Three bad inputs replace one design file each. ``irq_control.v`` with the reset
+of ``irq`` removed (``reset-xcheck-bad``) must leave the output ``irq`` unknown.
+``irq_control.v`` with the reset of ``clear_request`` removed
+(``reset-xcheck-bad-registers``) leaves every output known, and the register
+samples must fail on ``clear_request``. ``ring_node.v`` whose frame decode also
+steps on bit 15 of the unqualified ring word, which is unknown while idle,
+passes the RTL run, because Icarus takes the unknown condition as false, and
+must fail the multiplexer run on ``data_phase``.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -241,3 +309,89 @@ by design.
 Clock slew, the skew of the registers at the ports and all slack are checked by
 sign-off and not here. The bad input is the placed database, whose clocks are
 still ideal nets and which must fail because there is no tree.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off mutant check counts a mutant as caught only when a bench run fails,
+and leaves a mutant that changes no output as a survivor when its own proof does
+not finish. ``scripts/mutant_proofs.py`` answers each survivor listed in the run
+record "Source checks" with a formal check of the mutated module against the
+original, a unit test, or both, as listed in ``tests/proofs/mutants.json``. The
+script writes the mutated module under ``build/testwork/proofs/`` from the
+frozen RTL by an exact text replacement, which must match once, and renames it
+to ``NAME_mutant``. The RTL is never edited.
+
+A sequential check is a miter in ``tests/proofs/`` that drives the original and
+the mutated module from the same inputs, read with ``read_slang`` and proved by
+SymbiYosys with k-induction (``smtbmc yices``). Every constraint on the inputs is
+an ``assume`` with its reason beside it. Assertions on outputs are named
+``output_*``, and only their failure counts as not equivalent. The other
+assertions are lemmas on the copies' internal state that make the induction
+close, and a failing lemma leaves the check undecided. After a pass, a cover run
+must reach a cycle in which the outputs are compared, so a pass cannot come
+from assumptions that exclude every such cycle. A structural check builds a
+Yosys ``equiv_make`` netlist of the two modules from one start state, proves
+what it can with ``equiv_simple`` and ``equiv_induct``, and must leave exactly
+the listed signals unproven. A unit test in ``tb/unit/`` must pass on the
+original module and fail on the mutated one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Check
+     - What is compared
+     - Expected
+   * - ``mode_search_four_valid``
+     - ``search_select``, ``clear`` and ``mode_valid`` in every cycle after the
+       first reset edge, and ``mode`` whenever ``mode_valid`` is high, because
+       ``bulk_removal``, its only reader, loads it on ``mode_valid`` alone.
+       Assumed: the first two cycles are in reset and every later reset lasts two
+       cycles or more, since ``core_reset_n`` stays low for at least 100 ns.
+       ``HIST_BINS`` is 32, as in the top.
+     - equivalent
+   * - ``sram_256x128_enable_read``
+     - Read data three cycles after each read request, the only cycle in which
+       the readout and the unwrapper take a bank's data. One word at a freely
+       chosen address stands for every word, both macros hold the same contents
+       there, and both copies start in one state.
+     - equivalent
+   * - ``sram_256x128_enable_hold``
+     - Read data in every cycle, which the specification holds until the next
+       read's data arrives. All accesses go to one address, so memory contents
+       never written cannot make the difference.
+     - not equivalent
+   * - ``sram_256x128_enable_unit``
+     - ``tb/unit/sram_256x128_hold_tb.v``: a read, then idle cycles that present
+       another address.
+     - the mutant fails
+   * - ``quality_queue_ready_one_structure``
+     - Every register and output of the two modules.
+     - only ``append_ready_one`` unproven
+   * - ``quality_queue_ready_one_seed``
+     - ``append_ready_one`` against ``write_room``, the mutant's whole expression,
+       in every cycle with a one-entry seed append, the only cycle in which the
+       unwrapper reads it. Assumed, as the unwrapper's RTL makes its seeds: a seed
+       comes with an empty queue, or before the tile's first pop and after fewer
+       than 1,024 appends.
+     - equivalent
+   * - ``quality_queue_ready_one_unit``
+     - ``tb/unit/quality_queue_full_tb.v``: one-entry appends until all 2,048
+       slots are drawn, then a one-entry append onto an occupied chain.
+     - the mutant fails
+
+The assumption of ``quality_queue_ready_one_seed`` restates how the unwrapper
+uses the port, read from its RTL: seeds are pushed in the seed phase, when the
+flood has not started and the queue has been cleared at the tile's start, and
+in the scan phase, which begins only when the flood has emptied the queue and
+pushes one seed before the flood resumes. It is not proved on the unwrapper.
+Neither is the statement that the readout and the unwrapper take a bank's read
+data only three cycles after their own request (``fetch_valid[2]`` in
+``tile_readout``, ``return_valid0[3]`` and ``return_valid1[3]`` in ``unwrapper``).
+
+``make mutant-proofs`` runs every check in parallel and prints one line for
+each, and a counterexample's inputs step by step. ``make mutant-proofs-bad``
+runs the bad input of the same file, ``mode_search`` with ``mode_valid`` raised
+after the third group of bins, which must be reported not equivalent on
+``output_mode_valid``.

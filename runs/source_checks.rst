@@ -55,38 +55,112 @@ bench with the flow-control checks):
 
 The cases added for the code-15 lane, the long B-scans and the open B-scan
 caught three of the earlier survivors. Six survived on c5a4050, and a patch
-added to ``samebin`` afterwards catches one of them (the run of
-``--only design,bench,coverage,mutants`` with it passes, and five survive):
+added to ``samebin`` afterwards caught one of them (``quality_queue.v:258``, bit
+3 of ``tail_entry``: the mutant gave chain 4, level 1, the tail of chain 12, so a
+level 1 entry was lost; the case now has a quality 1 patch with a steep ramp,
+whose next tile queues 45 level 1 entries). Five survived that run, and two of
+their arguments rested only on a reading of the RTL.
+
+Survivors answered
+------------------
+
+The bench now holds each timed tile of the workload to the frozen RTL's cycle
+count (``tests/cases/workload/tiles.hex``, written by ``make tile-cycles``), and
+``make mutant-proofs`` checks the other three survivors formally and with unit
+tests. ``signoff run signoff/doppler_engine.toml --only
+design,bench,coverage,mutants`` on the working tree after commit ac6c387 (the
+RTL of c5a4050, unchanged):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        14 of 14 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 43 s
+   PASS  mutants      2 of 2 items passed, 386 s
+         note: survivor 25 (all): rtl/sram_256x128.v:18: u_tile_bank2.macro_enable stuck at 1
+         note: survivor 90 (control): rtl/quality_queue.v:223: '~need0 | buffer_one | room_one'
+               stuck at 1 in 'write_room & (~need0 | buffer_one | room_one)', in the logic of
+               u_unwrapper.u_queue.append_ready_one
+         note: survivor 101 (control): rtl/mode_search.v:69: u_bulk_phase.u_mode_search.read_valid
+               stuck at 1 in 'four_valid <= 1'b0;', in the logic of u_bulk_phase.u_mode_search.four_valid
+   figures: bench_bscan_wait_cycles=0 bench_ascan_samples_per_cycle=2 bench_unwrap_cycles_per_pixel=3.2351
+
+Of all mutants 29 of 30 are caught and one was proved equivalent by sign-off,
+and 18 of 20 control mutants are caught. The bench took 40 s against 28 s
+before, with a detailed route running beside it. The workload now fails on both
+rate-only mutants, each on every one of its six timed tiles but one:
+
+====================  ======  ======  ======  ======  ======  ======
+Tile (B-scan, tile)   0, 0    0, 1    1, 0    1, 1    2, 0    2, 1
+====================  ======  ======  ======  ======  ======  ======
+Frozen RTL            12,732  10,193  11,713  9,868   13,251  10,360
+``ready_head``        12,910  11,531  12,115  10,041  13,500  11,655
+``choice_first``      12,759  10,213  11,711  9,900   13,231  10,356
+====================  ======  ======  ======  ======  ======  ======
+
+The ``choice_first`` mutant is faster on three tiles and slower on three, so no
+bound on the rate could catch it. As drawn, it marks a victim line found when no
+line at all is open, and line 0 is then taken.
+
+``make mutant-proofs`` (88 s, the queue's structural check the longest) and
+``make mutant-proofs-bad`` (2 s):
+
+.. code-block:: text
+
+   mode_search_four_valid: equivalent (smtbmc yices, 2 s), as expected
+   sram_256x128_enable_read: equivalent (smtbmc yices, 6 s), as expected
+   sram_256x128_enable_hold: not equivalent (smtbmc yices, 2 s), as expected
+   sram_256x128_enable_unit: original passes, mutant fails (0 s), as expected
+   quality_queue_ready_one_structure: 6158 of 6159 signals proven equal from one start state,
+     unproven: append_ready_one (88 s), as expected
+   quality_queue_ready_one_seed: equivalent (smtbmc yices, 11 s), as expected
+   quality_queue_ready_one_unit: original passes, mutant fails (4 s), as expected
+   mutant proofs: PASS, 7 of 7 checks as expected in 88 s
+
+   mode_search_early_valid: not equivalent (smtbmc yices, 1 s), expected equivalent
+     failed: output_mode_valid
+
+The first version of the ``mode_search`` miter had no lemmas. k-induction could
+not close it, because a start held high keeps every group after the first
+valid and lets the two copies' running best differ for ever in an unreachable
+state. ``abc pdr`` proved it once in 165 s and ran past the script's 1,200 s
+limit in a later run. Lemmas on the copies' pipeline registers now close it in 2 s.
 
 ==========================  ===========================================================
 Mutant                      State
 ==========================  ===========================================================
-sram_256x128.v:18 (bank 2   argued equivalent: it adds reads only in idle cycles, and
-enable stuck at 1)          both readers sample bank 2 three cycles after their own
-                            request
-mode_search.v:69            argued equivalent: ``mode_valid`` still needs group 3, which
-(``four_valid``)            only a real search gives, and each search reloads from group 0
-quality_queue.v:258 (bit 3  caught by ``samebin``: the mutant gives chain 4 (level 1) the
-of ``tail_entry``)          tail of chain 12, so a level 1 entry is lost and its pixel
-                            keeps a zero turn count. The case now has a quality 1 patch
-                            with a steep ramp, whose next tile queues 45 level 1 entries.
-quality_queue.v:223         argued equivalent: a seed is appended only in the seed phase,
-(``append_ready_one``)      when the queue holds at most the 256 seeds since the tile's
-                            clear, or in the scan phase, when the queue is empty, so
-                            ``~need0 | room_one`` is always true when it is used
-unwrapper.v:463             argued rate-only: the head goes to the line stage one cycle
-(``ready_head``)            later, from the registered copy of the same found lines,
-                            which are protected meanwhile. The workload's figure rises
-                            from 3.2351 to 3.2959 cycles a pixel, within the budget.
-unwrap_cache.v:220          argued rate-only: with no open line at or above the pointer,
-(``choice_first``)          line 0 is chosen, open or not. A victim is checked against
-                            protected, pending and hit lines in the cycle of its use and
-                            a closed one waits, so only the replacement order changes.
-                            The workload's figure goes from 3.2351 to 3.2302.
+sram_256x128.v:18 (bank 2   Not equivalent at the wrapper's output, and a listed miss of
+enable stuck at 1)          the bench. The macro reads in every idle cycle, so read data
+                            follows the address presented there instead of holding
+                            until the next read returns, as the specification says
+                            (proof ``sram_256x128_enable_hold``). The unit test
+                            ``tb/unit/sram_256x128_hold_tb.v`` kills it. Read data
+                            three cycles after every read is equal (proof
+                            ``sram_256x128_enable_read``), and that is the only cycle
+                            in which the readout and the unwrapper take a bank's data,
+                            as read from their RTL, so no bench run can see it and
+                            sign-off still lists it.
+mode_search.v:69            Equivalent as its reader sees it (proof
+(``four_valid``)            ``mode_search_four_valid``). ``search_select``, ``clear``
+                            and ``mode_valid`` are equal in every cycle and ``mode``
+                            whenever ``mode_valid`` is high. ``mode`` has no reset and its only
+                            reader loads it on ``mode_valid``. Sign-off did not prove it,
+                            so it stays a survivor.
+quality_queue.v:223         Not equivalent at the queue's output, and a listed miss of
+(``append_ready_one``)      the bench. With all 2,048 slots drawn and none returned, the
+                            mutant is ready for one more entry, and the unit test
+                            ``tb/unit/quality_queue_full_tb.v`` kills it. Every other
+                            register and output is proved equal, and
+                            ``append_ready_one`` is proved equal in every cycle in which
+                            the unwrapper reads it, under the seed conditions that its
+                            RTL gives (read, not proved), so no bench run can see it.
+unwrapper.v:463             Caught by ``workload`` (tile times).
+(``ready_head``)
+unwrap_cache.v:220          Caught by ``workload`` (tile times).
+(``choice_first``)
 ==========================  ===========================================================
 
-The arguments were made by reading the RTL and the cases; none is a proof. The
-figures of the two rate-only mutants come from the workload run of the mutant
-bench. The bench holds the unwrapper's rate only to 3.5 cycles a pixel, so
-neither can fail it.
-
+The two listed misses stay survivors of the sign-off mutant check, which runs
+only the top-level bench, and the bars pass with them. Not run here: the
+sign-off gate-level runs with the new tile check, on the synthesized and the
+final netlists.

@@ -20,6 +20,7 @@ module doppler_engine_tb;
   localparam BSCAN_WAIT_LINE = 14000;
   localparam BSCAN_WAIT_ANY = 28000;
   localparam UNWRAP_BUDGET = 3.5;
+  localparam TILE_WORDS = 64;
   localparam [63:0] SENTINEL = 64'hA5C3_5A3C_C35A_3CA5;
 
   // clocks and resets
@@ -191,6 +192,12 @@ module doppler_engine_tb;
   reg [35:0] prev_bus;
   real unwrap_max;
   integer unwrap_tiles;
+
+  // recorded tile times: {B-scan 16, tile 16, cycles 32}
+  reg [63:0] tile_words [0:TILE_WORDS-1];
+  integer n_tile_words;
+  integer tiles_timed;
+  reg tile_check;
 
   // resets
   integer core_resets;
@@ -426,6 +433,25 @@ module doppler_engine_tb;
       if (reset_words[n_resets] != SENTINEL || (n_resets > 0 && reset_words[n_resets - 1] == SENTINEL)) begin
         $display("BENCH FAIL case %0s: reset.hex does not hold %0d resets", name, n_resets);
         $finish;
+      end
+
+      // tile times are checked where the case holds them, unless +tiles=off
+      for (w = 0; w < TILE_WORDS; w = w + 1)
+        tile_words[w] = SENTINEL;
+      n_tile_words = 0;
+      tile_check = 1'b0;
+      $sformat(path, "tests/cases/%0s/tiles.hex", name);
+      open = $fopen(path, "r");
+      if (open != 0) begin
+        $fclose(open);
+        $readmemh(path, tile_words);
+        while (n_tile_words < TILE_WORDS && tile_words[n_tile_words] != SENTINEL)
+          n_tile_words = n_tile_words + 1;
+        tile_check = !$test$plusargs("tiles=off");
+        if (n_tile_words == 0) begin
+          $display("BENCH FAIL case %0s: tiles.hex holds no tile", name);
+          $finish;
+        end
       end
 
       // a-scans and b-scans of the stimulus
@@ -706,6 +732,20 @@ module doppler_engine_tb;
           if (width == 16 && last_ascan < n_ascans && n_resets == 0 && own_core_resets == 0) begin
             if (ascan_last_cycle[last_ascan] >= 0 && ascan_last_cycle[last_ascan] < cycle) begin
               value = (cycle - ascan_last_cycle[last_ascan]) / 4096.0;
+              $display("INFO tile time: B-scan %0d, tile %0d, %0d cycles", b, tile, cycle - ascan_last_cycle[last_ascan]);
+              if (tile_check) begin
+                if (tiles_timed >= n_tile_words) begin
+                  $display("BENCH FAIL case %0s: B-scan %0d tile %0d timed beyond the %0d tiles of tiles.hex",
+                           loaded_name, b, tile, n_tile_words);
+                  error_seen;
+                end else if (tile_words[tiles_timed] != {b[15:0], tile[15:0], cycle - ascan_last_cycle[last_ascan]}) begin
+                  $display("BENCH FAIL case %0s: B-scan %0d tile %0d took %0d cycles from its last input beat to its first output beat, recorded B-scan %0d tile %0d in %0d cycles",
+                           loaded_name, b, tile, cycle - ascan_last_cycle[last_ascan],
+                           tile_words[tiles_timed][63:48], tile_words[tiles_timed][47:32], tile_words[tiles_timed][31:0]);
+                  error_seen;
+                end
+              end
+              tiles_timed = tiles_timed + 1;
               if (value > unwrap_max)
                 unwrap_max = value;
               unwrap_tiles = unwrap_tiles + 1;
@@ -1536,6 +1576,7 @@ module doppler_engine_tb;
       rate_ascans = 0;
       unwrap_max = 0.0;
       unwrap_tiles = 0;
+      tiles_timed = 0;
       ring_hex_ptr = 0;
       frames_sent = 0;
       for (b = 0; b < BSCANS; b = b + 1) begin
@@ -1686,6 +1727,10 @@ module doppler_engine_tb;
         end
         $display("INFO case %0s: %0d beats checked, %0d skipped after resets, %0d flow tables checked, %0d skipped, %0d bench ring frames",
                  loaded_name, beats_checked, beats_skipped, tables_checked, tables_skipped, frames_sent);
+        if (tile_check && mode == 0 && tiles_timed != n_tile_words) begin
+          $display("BENCH FAIL case %0s: %0d tiles timed, tiles.hex records %0d", loaded_name, tiles_timed, n_tile_words);
+          error_seen;
+        end
         if (ready_low_count > 0)
           $display("INFO ascan_ready low after the last beat of an A-scan: %0d to %0d cycles over %0d A-scans, %0d held to %0d",
                    ready_low_min, ready_low_max, ready_low_count, ready_low_checked, READY_LIMIT);

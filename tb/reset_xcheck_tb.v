@@ -103,13 +103,19 @@ module reset_xcheck_tb;
   endfunction
 
   integer failures;
+  integer register_failures;
   integer core_edges;
   integer ring_edges;
+  reg [8*32-1:0] form;
 
   initial begin
     failures = 0;
+    register_failures = 0;
     core_edges = 0;
     ring_edges = 0;
+    form = "rtl";
+    if ($value$plusargs("form=%s", form))
+      ;
   end
 
   task report;
@@ -121,6 +127,18 @@ module reset_xcheck_tb;
       failures = failures + 1;
     end
   endtask
+
+  // every register that the RTL resets, and every clock-gate enable
+  task report_register;
+    input [8*96-1:0] name;
+    begin
+      if (register_failures < REPORT_LIMIT)
+        $display("  %0s unknown at %0.3f ns", name, $realtime);
+      register_failures = register_failures + 1;
+    end
+  endtask
+
+`include "reset_registers.vh"
 
   // outputs as the receiving side samples them, from the first edge after release
   always @(posedge core_clk) begin
@@ -140,6 +158,7 @@ module reset_xcheck_tb;
         report("scan_out", scan_out);
       if (vel_valid === 1'b1 && unknown({vel_mask, vel_phase}))
         report("vel_phase", vel_phase);
+      check_registers;
     end
   end
 
@@ -156,11 +175,13 @@ module reset_xcheck_tb;
   initial begin
     #(RESET_NS + RUN_NS);
     if (core_edges == 0 || ring_edges == 0)
-      $display("reset xcheck: FAIL, no edge sampled after the reset");
-    else if (failures == 0)
-      $display("reset xcheck: PASS, no control output unknown at %0d core and %0d ring edges after %0.0f ns of reset", core_edges, ring_edges, RESET_NS);
+      $display("form %0s: FAIL, no edge sampled after the reset", form);
+    else if (failures == 0 && register_failures == 0)
+      $display("form %0s: PASS, %0d core and %0d ring edges, %0d registers and %0d clock-gate enables checked at each core edge",
+               form, core_edges, ring_edges, RESET_REGISTERS, CLOCK_GATES);
     else
-      $display("reset xcheck: FAIL, %0d unknown samples at %0d core and %0d ring edges after %0.0f ns of reset", failures, core_edges, ring_edges, RESET_NS);
+      $display("form %0s: FAIL, %0d unknown output samples and %0d unknown register samples at %0d core and %0d ring edges",
+               form, failures, register_failures, core_edges, ring_edges);
     $finish(0);
   end
 
