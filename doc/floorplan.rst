@@ -14,10 +14,11 @@ utilization of 56%:
    core height = 1.5 * core width, on the 0.27 um row grid
 
 The macros take 11,814 um\ :sup:`2` (six fakeram_256x128 of 16.72 by 84 um and
-one fakeram7_2048x39 of 20.33 by 166.6 um). The floorplan stage measures the
-synthesized cell area and computes the outline from it, with a margin of
-1.08 um between die and core. The outline was fixed at RTL freeze from the
-synthesis of that commit, 15,083 um\ :sup:`2` of cells:
+one fakeram7_2048x39 of 20.33 by 166.6 um). The outline was fixed at RTL freeze
+from the synthesis of that commit, 15,083 um\ :sup:`2` of cells, with a margin
+of 1.08 um between die and core. The floorplan stage sets this core and stops
+if the synthesized area fills more than 56% of it (0.1% is allowed for the
+rounding of the freeze's core to whole sites and rows):
 
 =====  ====================  ============
 Box    Width x height (um)   Area (um2)
@@ -56,10 +57,15 @@ The lanes run north to south between the line buffer and the delay buffer, with
 the histogram at their south end. The widths of the lanes' region and the
 unwrapper's region between the bank columns are set in proportion to the
 synthesized areas of the Kasai front end (with its two buffers' wrappers) and the
-unwrapper. The tile banks fill the north 168 um of their columns, and the south
+unwrapper. The tile banks fill the north 170 um of their columns, and the south
 band below them holds the bulk-phase unit, the tile store, the control unit and
 the output path to the east edge. The queue's strip of 10 um between pair 0 and
 the queue holds its port registers and hold buffers.
+
+The lower bank of each column stands 2.16 um below the upper one. Abutted, the
+lowest read-data pin of the upper bank on M4 lies too close to the lower
+bank's obstruction for the router to reach it cleanly. The two macro halos of
+1.08 um fill the channel, so it holds no row and carries only wires.
 
 Pins
 ----
@@ -82,6 +88,14 @@ gate behind ``clock_gate``; the gates are open in reset and ``scan_enable`` driv
 their test enables. The tree is built after placement, with the macros' clock
 pins hung on the register tree.
 
+Before the tree is built, each clock gate is moved to the centre of the
+registers that it drives. Leaf clusters hold at most 12 sinks within 20 um, to
+keep the clock slew at the registers under 60 ps at TT. After the tree, each
+port register whose arrival lies more than 2.5% of the period from the mean
+arrival at all registers is moved to a leaf of the same gated branch within
+40 um whose arrival is nearer the mean, since the port budgets count from that
+mean.
+
 Timing budget
 -------------
 
@@ -95,7 +109,9 @@ clock arrival at the port registers.
 Power
 -----
 
-The grid has followpin rails on M1 and M2, straps on M5 to M7 where the rails
-need them, and a mesh on M8 and M9, which carry nothing else. Signals route on
-M2 to M7. Static drop is held to 2% on each rail, with 3 mW for each 256x128
+The grid has followpin rails on M1 and M2, straps on M5, and a mesh on M8 and
+M9, which carry nothing else. Signals route on M2 to M7. The via stacks from
+the M5 straps to the M8 straps keep four cut rows, since a stack across the
+whole 1.6 um strap leaves an M6 landing 1.536 um tall, where the M6 rules allow
+0.64 um across the preferred direction. Static drop is held to 2% on each rail, with 3 mW for each 256x128
 macro and 4 mW for the queue.

@@ -4,8 +4,9 @@ Runs
 Each run that decided something, newest last. Timing is setup at SS (0.63 V,
 100 C) with 5% derates and the 28 ps uncertainty, and hold at FF, on estimated
 parasitics: from placement, or from global routes where the stage is a global
-route, except route-3, whose figures are on wires extracted after detailed
-routing. Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
+route, except route-3 and route-4, whose figures are on wires extracted after
+detailed routing (route-4: setup before the SLVT swaps, hold after the routed
+hold repair, both in the flow's scan-free constraints). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
@@ -24,6 +25,9 @@ route-2     c5a4050                    tree, chains, hold,      -49.7     -10,07
                                        global route
 route-3     c5a4050, flow 932dbb0      routed, ECO, GDS,        +0.2      0           -6.8     0         2        30,102 (63%)       route_3.rst
                                        whole sign-off
+route-4     c5a4050, flow 378dee6      routed; routing, drc     -76.6     -10,871     +8.0     0         0        29,697 (62%)       route_4.rst
+                                       and lvs pass; hold
+                                       ECO on routed wires
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -19,22 +19,26 @@ pair 0 in two columns, the queue on the east edge, and the wires between them
 
 **The block is not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run matches the model bit for bit.
-The frozen RTL is routed, repaired and streamed to GDS (run route-3, commit
-932dbb0): setup meets 941 ps at SS on extracted wires (+0.2 ps) after the ECO
-stage swapped 2,191 cells on the failing paths to SLVT, while sign-off reads
-hold misses of 5.3 ps in the functional mode and 19.9 ps on scan inputs in
-the shift mode, and the router left two spacing violations where two
-tile-bank macros meet. A whole `signoff run` in both modes has been recorded in
-runs/signoff.csv, and every check that fails stands with its figure in
+The frozen RTL was routed twice. Run route-3 (flow of commit 932dbb0) went
+through a whole `signoff run` in both modes, recorded in runs/signoff.csv:
+setup met at every corner after SLVT swaps, hold, clock and port-buffer misses
+open. Run route-4 (flow of commit 378dee6) fixes route-3's layout misses at
+their causes: its routed database passes sign-off's routing, drc and lvs
+checks with no marker (a channel between stacked tile banks, four-row supply
+via stacks, the router's patches kept). Its hold repair on the routed wires,
+the setup swaps that follow and a whole sign-off run had not finished when
+these figures were taken, and its tree still misses the clock targets on
+placement estimates. Every check that fails stands with its figure in
 `signoff/pending`. The block is flat, so sign-off's own timing is its flat
 timing.
 
 ## Targets and results
 
-Figures come from commit c5a4050 (run place-2 and the source checks), or from
-the flow of commit 932dbb0 on that RTL (run route-3), or from the older run
-named. Timing at placement uses ideal clocks and estimated wire parasitics;
-route-3's figures use wires extracted after detailed routing.
+Figures come from commit c5a4050 (run place-2 and the source checks), from
+the flow of commit 932dbb0 on that RTL (run route-3), from the flow of commit
+378dee6 (run route-4), or from the older run named. Timing at placement uses
+ideal clocks and estimated wire parasitics; route-3's figures use wires
+extracted after detailed routing.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,13 +56,15 @@ route-3's figures use wires extracted after detailed routing.
 | Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
 | Histogram file | report area and loop slack at SS | 4,025 cells, 598.8 um2; loop slack +303.2 ps | place-2, `make hist-report` | reported |
 | Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight | route-2, `make scan-shift` | met |
-| Four-state reset | no control output unknown after reset | passes | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | core_clk 127.7 ps at SS, 89.7 ps at FF, flops' insertion 412 to 534 ps at SS (extracted wires) | route-3, `make clock-report` | open |
-| Routing | no overflow, no DRC | global route: no overflow, 1,178,068 um; detailed route: 934,518 um, 1,391,804 vias, 2 M4 spacing violations at the tile-bank macros' meeting edge | route-3 | open |
-| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 5 mutant survivors, each argued in runs/source_checks.rst | source checks | met |
+| Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form, outputs and 474 reset registers and 58 clock-gate enables sampled | `make reset-xcheck` | met |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | core_clk 127.7 ps at SS, 89.7 ps at FF, flops' insertion 412 to 534 ps at SS (extracted wires); route-4 tree 117.1 ps at SS, 94.0 ps at FF on placement estimates | route-3, route-4, `make clock-report` | open |
+| Routing | no overflow, no DRC | global route: no overflow, 1,172,984 um; detailed route: 0 violations after 7 iterations, 929,438 um, 1,345,703 vias; sign-off routing, drc and lvs pass (drc in 107 of 532 windows) | route-4 | met before the hold ECO |
+| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | source checks, `make mutant-proofs` | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Sign-off | SIGNOFF PASS | whole run in both modes recorded in runs/signoff.csv (SIGNOFF FAIL); open: slack (hold), clocks (port skew, clock slew), electrical (scan port buffers), routing and drc (the ECO's database had lost the router's patches; fixed in the flow, not yet re-checked), lvs (16 M2 objects missing from that GDS) | route-3 | open |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
+| CI | 20 minutes | 38 to 43 minutes alone; the source checks now run beside the flow | ci | open |
+| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; open: slack (hold), clocks (port skew, clock slew), electrical (scan port buffers, fixed in route-4, not yet judged) | route-3, route-4 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
@@ -86,7 +92,8 @@ report, a review or a failing test, recorded in runs/.
 | tests/cases/ | test cases written by `model/make_cases.py`, and a bad floorplan for the floorplan check |
 | doc/ | the specification, interface, microarchitecture, floorplan and verification documents, and the design review |
 | flow/ | synthesis settings, constraints by mode, and the Tcl stages from floorplan to GDS and the hand-off views |
-| scripts/ | the project's own checks: floorplan and scan targets, scan shift, four-state reset, clock tree |
+| scripts/ | the project's own checks: floorplan and scan targets, scan shift, four-state reset, clock tree, the trial top for the views, the mutant proofs |
+| views/ | the committed LEF abstract and Liberty timing models, generated by `make views` |
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the table of runs, their records and the layout picture |
 
@@ -102,9 +109,9 @@ as installed on the build machine.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through placement, the floorplan and scan check (and its check on a bad floorplan), and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with the ECO stage, which times the routed database on extracted wires and swaps the cells of failing setup paths to SLVT without moving a wire |
+| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with two ECO stages on the routed database: hold buffers, rerouted incrementally, then swaps of the cells of failing setup paths to SLVT, which move no wire |
 | `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
-| `make scan-shift`, `make reset-xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
+| `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
 | `make hist-report` | the histogram register file's cell area and the worst setup slack of its accumulate loop at SS |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/unwrap_trace.py` | regenerates `doc/unwrap_trace.txt` |
