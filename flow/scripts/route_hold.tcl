@@ -8,6 +8,13 @@ set ::env(SDC) flow/constraints/scan_free.sdc
 set ::clock_tree_built 1
 open_stage $::env(FLOW_BUILD)/route.odb
 check_constraints
+
+# the scan ports carry the shift mode's budgets of 4.5 ns, which against the
+# 941 ps period here read as setup misses of several ns and stop the hold
+# repair on every path that shares them; their setup is the shift mode's
+set_false_path -setup -from [get_ports {scan_in* scan_enable}]
+set_false_path -setup -to [get_ports scan_out*]
+
 set_cell_choice 1
 read_spef -corner slow $::env(FLOW_BUILD)/route.spef
 read_spef -corner fast $::env(FLOW_BUILD)/route.spef
