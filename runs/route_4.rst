@@ -129,3 +129,20 @@ them with its 10 ns clock). Then, on the extracted wires:
    [INFO RSZ-0032] Inserted 6 hold buffers.
    worst slack min 8.0
    route hold: 224 cells added or resized, 442 nets to reroute
+
+The incremental global route joined the 442 touched nets, and the detailed
+route that followed did not keep to them: its first iteration worked through
+the whole design (30% done after 5 minutes, 38.0 GB, 339 violations), as the
+first detailed route had. It was stopped there, since it needed a session
+slot of its own, so route-4 has no hold-repaired, setup-swapped or final
+database yet. Next: keep the routes of the untouched nets (route only the
+touched nets from the DEF, or a detailed route limited to the changed
+region), or give the stage its full routing time at the start of a session;
+then the setup swaps (-76.6 ps before them, against -45.2 ps in route-3) and
+the whole sign-off run.
+
+Not run on route-4: ``make scan-shift`` on its final netlist, ``make
+hist-report`` and ``make clock-report`` on a routed database, the views, and
+every sign-off check other than routing, drc and lvs. ``make scan-shift`` on a
+netlist written the way the final stage now writes it (route-3's final
+database, fill, decap and tap cells left out) passes on all eight chains.

@@ -12,10 +12,11 @@ clock and seven SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed design of run route-3 (runs/route_3.rst), supply
-nets hidden: the line and delay buffers on the west edge, tile-bank pair 1 and
-pair 0 in two columns, the queue on the east edge, and the wires between them
-(M2 to M5 carry most of it).
+The picture is the routed design of run route-4 before its hold repair
+(runs/route_4.rst), supply nets hidden: the line and delay buffers on the west
+edge, tile-bank pair 1 and pair 0 in two columns with a channel between the
+upper and lower bank of each, the queue on the east edge, and the wires
+between them (M3 and M5 carry most of it).
 
 **The block is not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run matches the model bit for bit.
@@ -25,10 +26,11 @@ setup met at every corner after SLVT swaps, hold, clock and port-buffer misses
 open. Run route-4 (flow of commit 378dee6) fixes route-3's layout misses at
 their causes: its routed database passes sign-off's routing, drc and lvs
 checks with no marker (a channel between stacked tile banks, four-row supply
-via stacks, the router's patches kept). Its hold repair on the routed wires,
-the setup swaps that follow and a whole sign-off run had not finished when
-these figures were taken, and its tree still misses the clock targets on
-placement estimates. Every check that fails stands with its figure in
+via stacks, the router's patches kept). Its hold repair on the routed wires
+(commit 2c1c806) reached +8.0 ps of hold in the flow with 6 buffers, but its
+incremental detailed route rerouted the whole design and was stopped, so the
+setup swaps and a whole sign-off run of route-4 are still to come, and its
+tree still misses the clock targets on placement estimates. Every check that fails stands with its figure in
 `signoff/pending`. The block is flat, so sign-off's own timing is its flat
 timing.
 
