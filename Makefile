@@ -74,7 +74,7 @@ stitch: $(FLOW_BUILD)/stitched.odb
 hold: $(FLOW_BUILD)/hold.odb
 route: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/scripts/cts.tcl flow/scripts/port_balance.tcl
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/scripts/cts.tcl flow/scripts/port_balance.tcl flow/scripts/clock_balance.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/scripts/cts.tcl
 
 $(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/cts.odb flow/scripts/scan_stitch.tcl
@@ -204,7 +204,7 @@ early: $(CHECK_ODB)
 # RECORD=--record renews runs/signoff.csv
 RECORD ?=
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.spef views
-	signoff run signoff/doppler_engine.toml $(RECORD)
+	signoff run signoff/doppler_engine.toml -D flow=$(FLOW_BUILD) $(RECORD)
 	$(MAKE) hist-report scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-bad-registers \
 	  mutant-proofs mutant-proofs-bad clock-report clock-report-bad integration-check integration-check-bad \
 	  HIST_STAGE=final SCAN_NETLIST=$(FLOW_BUILD)/final.v CLOCK_ODB=$(FLOW_BUILD)/final.odb

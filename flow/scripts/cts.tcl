@@ -97,6 +97,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# leaves within 44 ps under the latest 99.5% of sinks, in steps of about
+# 18 ps at the slow corner
+set clock_balance_share 0.995
+set clock_balance_band 22.0
+set clock_balance_rounds 4
+set clock_pad_delay 18.0
+set clock_split_slew 40.0
+source flow/scripts/clock_balance.tcl
+report_clock_skew -digits 1
+
 source flow/scripts/port_balance.tcl
 read_constraints
 set_wire_rc -clock -layer M5

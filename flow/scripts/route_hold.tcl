@@ -79,8 +79,12 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/logs/congestion_route_hold.rpt
 
-detailed_route \
-  -output_drc $::env(FLOW_BUILD)/logs/route_hold_drc.rpt -droute_end_iter 10 -verbose 1
+# the router passes over the whole block even for a few nets, so it runs
+# only where the repair changed something
+if {[dict size $nets] > 0} {
+  detailed_route \
+    -output_drc $::env(FLOW_BUILD)/logs/route_hold_drc.rpt -droute_end_iter 10 -verbose 1
+}
 check_antennas
 save_stage route_hold_unfilled
 
