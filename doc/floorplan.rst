@@ -90,8 +90,14 @@ pins hung on the register tree.
 
 Before the tree is built, each clock gate is moved to the centre of the
 registers that it drives. Leaf clusters hold at most 12 sinks within 20 um, to
-keep the clock slew at the registers under 60 ps at TT. After the tree, each
-port register whose arrival lies more than 2.5% of the period from the mean
+keep the clock slew at the registers under 60 ps at TT. The builder balances
+the gated branches against the free one only coarsely, so after the tree a
+leaf whose sinks lie far apart is split into groups of four behind a buffer
+each, and delay buffers (BUFx2, about 18 ps each at SS) go ahead of each early
+clock gate and then ahead of each early leaf driver, until every leaf lies
+within 44 ps under the latest 99.5% of sinks at SS. A macro's leaf is not
+split, since a buffer of its own puts the macro's clock about 60 ps after its
+port registers. Then each port register whose arrival lies more than 2.5% of the period from the mean
 arrival at all registers is moved to a leaf of the same gated branch within
 40 um whose arrival is nearer the mean, since the port budgets count from that
 mean.

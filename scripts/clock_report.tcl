@@ -27,8 +27,10 @@ if {[$clock_net getWire] ne "NULL"} {
   read_spef $spef
   set parasitics "extracted"
 } else {
+  # clock wires as the tree builder and the flow's stages take them
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 puts "clock report on $input, parasitics $parasitics"
 

@@ -91,6 +91,8 @@ foreach entry $macro_sinks {
 detailed_placement
 
 # the port budgets and the propagated clocks follow the tree from here on
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5

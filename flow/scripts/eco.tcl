@@ -2,13 +2,14 @@ source flow/scripts/load.tcl
 
 # the routed database, timed in the functional mode on its own extracted wires
 set ::clock_tree_built 1
-open_stage $::env(FLOW_BUILD)/route_hold.odb
-set_cell_choice 0
-
+read_libraries
+read_db $::env(FLOW_BUILD)/route_hold.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/eco_before.spef
 read_spef $::env(FLOW_BUILD)/eco_before.spef
+read_constraints
+set_cell_choice 0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-open_stage $::env(FLOW_BUILD)/hold.odb
+open_stage $::env(FLOW_BUILD)/hold.odb placement
 set_cell_choice 1
 
 # M8 and M9 carry only the power mesh; M2 and M3 are kept for pin access,

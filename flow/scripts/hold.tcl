@@ -5,7 +5,7 @@ source flow/scripts/load.tcl
 # mode stops in the timer; the margin covers the step to extracted wires
 set ::env(SDC) flow/constraints/scan_free.sdc
 set ::clock_tree_built 1
-open_stage $::env(FLOW_BUILD)/stitched.odb
+open_stage $::env(FLOW_BUILD)/stitched.odb placement
 check_constraints
 set_cell_choice 1
 set_wire_rc -clock -layer M5

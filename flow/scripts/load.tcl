@@ -83,9 +83,23 @@ proc check_supply {} {
   }
 }
 
-proc open_stage {odb} {
+# the port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick on the parasitics loaded when they are read
+proc open_stage {odb {parasitics none}} {
   read_libraries
   read_db $odb
+  switch $parasitics {
+    none {}
+    placement {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+      set_wire_rc -clock -layer $::clock_estimate_layer
+      estimate_parasitics -placement
+    }
+    default {
+      read_spef -corner slow $parasitics
+      read_spef -corner fast $parasitics
+    }
+  }
   read_constraints
 }
 

@@ -6,7 +6,7 @@ source flow/scripts/load.tcl
 # does in OpenSTA alone
 set ::env(SDC) flow/constraints/scan_free.sdc
 set ::clock_tree_built 1
-open_stage $::env(FLOW_BUILD)/route.odb
+open_stage $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/route.spef
 check_constraints
 
 # the scan ports carry the shift mode's budgets of 4.5 ns, which against the
@@ -16,8 +16,6 @@ set_false_path -setup -from [get_ports {scan_in* scan_enable}]
 set_false_path -setup -to [get_ports scan_out*]
 
 set_cell_choice 1
-read_spef -corner slow $::env(FLOW_BUILD)/route.spef
-read_spef -corner fast $::env(FLOW_BUILD)/route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -34,6 +32,33 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
+
+# hold buffers on input paths that miss setup come out before the repair,
+# which puts back only those that hold needs on the extracted wires; the
+# hold stage timed the port budgets on estimated wires, from a reference
+# register that can lie tens of ps from the mean once extracted
+set merged {}
+set freed [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  set pins [[$path_end path] pins]
+  if {[llength [get_ports -quiet [get_full_name [lindex $pins 0]]]] == 0} {
+    continue
+  }
+  foreach pin $pins {
+    set name [get_full_name [$pin instance]]
+    if {[regexp {^hold[0-9]+$} $name] && ![dict exists $freed $name]} {
+      set buffer [$block findInst $name]
+      dict set freed $name 1
+      lappend merged [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+    }
+  }
+}
+if {[dict size $freed] > 0} {
+  remove_buffers {*}[dict keys $freed]
+}
+puts "route hold: [dict size $freed] hold buffers taken off failing input paths"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 repair_timing -hold -hold_margin $route_hold_margin
 report_worst_slack -max -digits 1
@@ -53,6 +78,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $merged {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 puts "route hold: [dict size $changed] cells added or resized, [dict size $nets] nets to reroute"

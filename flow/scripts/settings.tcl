@@ -22,6 +22,7 @@ set pin_layer_vertical M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
+set clock_estimate_layer M5
 
 # hold margin of the routed repair, on the flow's own extraction
 set route_hold_margin 8

@@ -94,6 +94,14 @@ switch $view {
       read_liberty $lib
     }
     read_db $database
+
+    # parasitics from the routed wires, before the constraints, which pick
+    # the reference pins of the port budgets on them
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $views/doppler_engine_$view.spef
+    read_spef $views/doppler_engine_$view.spef
+
     set ::clock_tree_built 1
     set ::timing_views 1
     set ::env(SDC) flow/constraints/func.sdc
@@ -109,12 +117,6 @@ switch $view {
       error "views: $drivers input drivers in the constraints of the timing model"
     }
     puts "views: no input driver, clock ports included"
-
-    # parasitics from the routed wires
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $views/doppler_engine_$view.spef
-    read_spef $views/doppler_engine_$view.spef
 
     write_timing_model -library_name doppler_engine_$view $views/doppler_engine_$view.lib.raw
     set corner [expr {$view eq "slow" ? "SS" : "FF"}]
