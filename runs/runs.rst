@@ -6,7 +6,8 @@ Each run that decided something, newest last. Timing is setup at SS (0.63 V,
 parasitics: from placement, or from global routes where the stage is a global
 route, except route-3 and route-4, whose figures are on wires extracted after
 detailed routing (route-4: setup before the SLVT swaps, hold after the routed
-hold repair, both in the flow's scan-free constraints). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
+hold repair, both in the flow's scan-free constraints). Route-4b and route-5
+give their figures at global routing. Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
@@ -28,6 +29,9 @@ route-3     c5a4050, flow 932dbb0      routed, ECO, GDS,        +0.2      0     
 route-4     c5a4050, flow 378dee6      routed; routing, drc     -76.6     -10,871     +8.0     0         0        29,697 (62%)       route_4.rst
                                        and lvs pass; hold
                                        ECO on routed wires
+route-4b    c5a4050, flow 378dee6      global route             -93.4     -15,881     -0.7     0         not run  29,694 (62%)       route_5.rst
+route-5     c5a4050, flow 9b3ef18      global route, detailed   -79.7     -15,384     -2.3     0         see      29,808 (62%)       route_5.rst
+                                       route                                                            record
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -20,25 +20,32 @@ between them (M3 and M5 carry most of it).
 
 **The block is not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run matches the model bit for bit.
-The frozen RTL was routed twice. Run route-3 (flow of commit 932dbb0) went
+The frozen RTL was routed four times. Run route-3 (flow of commit 932dbb0) went
 through a whole `signoff run` in both modes, recorded in runs/signoff.csv:
 setup met at every corner after SLVT swaps, hold, clock and port-buffer misses
-open. Run route-4 (flow of commit 378dee6) fixes route-3's layout misses at
-their causes: its routed database passes sign-off's routing, drc and lvs
-checks with no marker (a channel between stacked tile banks, four-row supply
-via stacks, the router's patches kept). Its hold repair on the routed wires
-(commit 2c1c806) reached +8.0 ps of hold in the flow with 6 buffers, but its
-incremental detailed route rerouted the whole design and was stopped, so the
-setup swaps and a whole sign-off run of route-4 are still to come, and its
-tree still misses the clock targets on placement estimates. Every check that fails stands with its figure in
-`signoff/pending`. The block is flat, so sign-off's own timing is its flat
-timing.
+open. Run route-4 (flow of commit 378dee6) fixed route-3's layout misses at
+their causes, and its routed database passed sign-off's routing, drc and lvs
+checks with no marker. Run route-5 (flow of commit 9b3ef18) balances the clock
+tree after it is built (split leaves, delay buffers ahead of early clock gates
+and leaves): on its routed and extracted wires the tree meets the project's
+skew limit (69.3 ps at SS) and holds every port register within 33 ps of the
+mean at both corners, and global routing reads -79.7 ps of setup against
+route-4's -93.2. Sign-off on its routed database passes the port buffers and
+reads -100.4 ps of setup and -3.6 ps of hold before the ECO stages. Its worst paths are A-scan
+inputs that carry hold buffers, put there because every stage picked the
+reference register of the port budgets before loading parasitics; commit
+fcb86e2 fixes that order and has the routed hold stage take those buffers off
+again. Route-5 reached detailed routing; its routed hold repair, setup swaps
+and a whole sign-off run are still to come (runs/route_5.rst). Every check
+that fails stands with its figure in `signoff/pending`. The block is flat, so
+sign-off's own timing is its flat timing.
 
 ## Targets and results
 
 Figures come from commit c5a4050 (run place-2 and the source checks), from
 the flow of commit 932dbb0 on that RTL (run route-3), from the flow of commit
-378dee6 (run route-4), or from the older run named. Timing at placement uses
+378dee6 (run route-4), from the flow of commit 9b3ef18 (run route-5), or from
+the older run named. Timing at placement uses
 ideal clocks and estimated wire parasitics; route-3's figures use wires
 extracted after detailed routing.
 
@@ -59,14 +66,14 @@ extracted after detailed routing.
 | Histogram file | report area and loop slack at SS | 4,025 cells, 598.8 um2; loop slack +303.2 ps | place-2, `make hist-report` | reported |
 | Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight | route-2, `make scan-shift` | met |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form, outputs and 474 reset registers and 58 clock-gate enables sampled | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | core_clk 127.7 ps at SS, 89.7 ps at FF, flops' insertion 412 to 534 ps at SS (extracted wires); route-4 tree 117.1 ps at SS, 94.0 ps at FF on placement estimates | route-3, route-4, `make clock-report` | open |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | core_clk 127.7 ps at SS, 89.7 ps at FF, flops' insertion 412 to 534 ps at SS (extracted wires); route-5 69.3 ps at SS, 48.3 ps at FF, port registers within 33 ps of the mean at both corners, worst clock-pin slew 65.4 ps at SS (routed and extracted, before the ECO stages) | route-3, route-5, `make clock-report` | met on route-5's routed wires, sign-off's clocks check not yet run to its end |
 | Routing | no overflow, no DRC | global route: no overflow, 1,172,984 um; detailed route: 0 violations after 7 iterations, 929,438 um, 1,345,703 vias; sign-off routing, drc and lvs pass (drc in 107 of 532 windows) | route-4 | met before the hold ECO |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | source checks, `make mutant-proofs` | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
 | CI | 20 minutes | 38 to 43 minutes alone; the source checks now run beside the flow | ci | open |
-| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; open: slack (hold), clocks (port skew, clock slew), electrical (scan port buffers, fixed in route-4, not yet judged) | route-3, route-4 | open |
+| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 routed, its ECO stages and a whole run still to come; open: slack (hold, and setup on A-scan inputs before the ECO), clocks (port skew, clock slew; met on route-5's estimates), electrical (scan port buffers, fixed since route-4, not yet judged) | route-3, route-4, route-5 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
