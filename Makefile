@@ -19,6 +19,7 @@ export LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 export SDC := flow/constraints/func.sdc
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export REPAIR_TIMING ?= 1
+export GPL_TIMING_DRIVEN ?= 1
 export SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -222,7 +223,7 @@ ci-sources:
 	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
 
 ci-flow:
-	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0 THREADS=$(CI_THREADS)
+	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0 GPL_TIMING_DRIVEN=0 THREADS=$(CI_THREADS)
 
 # own checks: four-state reset, scan shift, clock trees
 OWN_CHECKS := build/own_checks

@@ -55,7 +55,13 @@ foreach bterm [$block getBTerms] {
   puts "port buffer $name"
 }
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# CI places without the timing-driven passes, which take 50 of the
+# stage's 55 minutes and change none of the checks that CI makes
+if {$::env(GPL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+} else {
+  global_placement -density $place_density -pad_left 1 -pad_right 1
+}
 
 # legalised here too, so that the checks can read this stage
 detailed_placement

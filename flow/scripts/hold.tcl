@@ -13,8 +13,10 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 # scan_enable is constant in the earlier stages, so its net of every flop
-# gets its buffer tree only here
-repair_design
+# gets its buffer tree only here. The margin covers the step from estimated
+# to extracted wires: route-5 read 310 ps here on a net that sign-off's
+# extraction put at 354.5 ps, over the library's 320 ps at SS
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

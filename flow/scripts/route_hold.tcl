@@ -60,6 +60,12 @@ puts "route hold: [dict size $freed] hold buffers taken off failing input paths"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# slew and load on the extracted wires, with a margin for the step to
+# sign-off's extraction, ahead of the hold repair so that hold counts the
+# new buffers
+repair_design -slew_margin 10 -cap_margin 10
+report_worst_slack -max -digits 1
+
 repair_timing -hold -hold_margin $route_hold_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
