@@ -223,7 +223,7 @@ ci-sources:
 	signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
 
 ci-flow:
-	$(MAKE) place check-floorplan check-floorplan-bad early REPAIR_TIMING=0 GPL_TIMING_DRIVEN=0 THREADS=$(CI_THREADS)
+	$(MAKE) global check-floorplan check-floorplan-bad early CHECK_ODB=$(FLOW_BUILD)/global.odb GPL_TIMING_DRIVEN=0 THREADS=$(CI_THREADS)
 
 # own checks: four-state reset, scan shift, clock trees
 OWN_CHECKS := build/own_checks

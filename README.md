@@ -66,13 +66,14 @@ extracted after detailed routing.
 | Histogram file | report area and loop slack at SS | 4,025 cells, 598.8 um2; loop slack +303.2 ps | place-2, `make hist-report` | reported |
 | Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight | route-2, `make scan-shift` | met |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form, outputs and 474 reset registers and 58 clock-gate enables sampled | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | core_clk 127.7 ps at SS, 89.7 ps at FF, flops' insertion 412 to 534 ps at SS (extracted wires); route-5 69.3 ps at SS, 48.3 ps at FF, port registers within 33 ps of the mean at both corners, worst clock-pin slew 65.4 ps at SS (routed and extracted, before the ECO stages) | route-3, route-5, `make clock-report` | met on route-5's routed wires, sign-off's clocks check not yet run to its end |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | route-5: 69.3 ps at SS, 48.3 ps at FF (routed and extracted, before the ECO stages; route-3: 127.7 ps and 89.7 ps) | route-5, `make clock-report` | met |
+| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | route-5's routed database: worst port register 33.1 ps from the mean at SS, 19.8 ps at TT, 15.9 ps at FF, 0 of 239 over; worst clock-pin slew 50.8 ps at TT, 0 of 19,530 pins over; both modes (sign-off's clock_skew figure reads 135.5 ps, which no limit judges) | route-5, `signoff run --only clocks` | met |
 | Routing | no overflow, no DRC | global route: no overflow, 1,172,984 um; detailed route: 0 violations after 7 iterations, 929,438 um, 1,345,703 vias; sign-off routing, drc and lvs pass (drc in 107 of 532 windows) | route-4 | met before the hold ECO |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | source checks, `make mutant-proofs` | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
-| CI | 20 minutes | 38 to 43 minutes alone; the source checks now run beside the flow | ci | open |
+| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | whole CI not yet timed |
 | Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 routed, its ECO stages and a whole run still to come; open: slack (hold, and setup on A-scan inputs before the ECO), clocks (port skew, clock slew; met on route-5's estimates), electrical (scan port buffers, fixed since route-4, not yet judged) | route-3, route-4, route-5 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
@@ -117,7 +118,7 @@ as installed on the build machine.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through placement, the floorplan and scan check (and its check on a bad floorplan), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through global placement without its timing-driven passes, the floorplan and scan check on that legalized database (and its check on a bad floorplan), and `signoff run --early` on it |
 | `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with two ECO stages on the routed database: hold buffers, rerouted incrementally, then swaps of the cells of failing setup paths to SLVT, which move no wire |
 | `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
 | `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
