@@ -6,7 +6,8 @@ Each run that decided something, newest last. Timing is setup at SS (0.63 V,
 parasitics: from placement, or from global routes where the stage is a global
 route, except route-3 and route-4, whose figures are on wires extracted after
 detailed routing (route-4: setup before the SLVT swaps, hold after the routed
-hold repair, both in the flow's scan-free constraints). Route-4b and route-5
+hold repair, both in the flow's scan-free constraints; route-6: setup and hold
+before the routed hold repair, in the same constraints). Route-4b and route-5
 give their figures at global routing. Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -32,6 +33,9 @@ route-4     c5a4050, flow 378dee6      routed; routing, drc     -76.6     -10,87
 route-4b    c5a4050, flow 378dee6      global route             -93.4     -15,881     -0.7     0         not run  29,694 (62%)       route_5.rst
 route-5     c5a4050, flow 9b3ef18      global route, detailed   -79.7     -15,384     -2.3     0         see      29,808 (62%)       route_5.rst
                                        route                                                            record
+route-6     c5a4050, flow b4f3c28      routed; routed hold      -55.7     -12,957     -5.6     0         0        29,826 (62%)       route_6.rst
+                                       repair stopped
+                                       (DRT-1231)
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -108,6 +108,47 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# the router stops (DRT-1231) on a pin that has no access point left beside
+# a new or moved cell, on a net that the repair did not touch (route-6), so
+# the nets of every cell that stands within two rows and 2 um of a changed
+# cell are routed again too
+set reach_x 2000
+set reach_y 540
+set bucket 5000
+set cells_at [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCoreAutoPlaceable] && ![[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    dict lappend cells_at [expr {[$box yMin] / 270}],[expr {[$box xMin] / $bucket}] $inst
+  }
+}
+set neighbours 0
+dict for {name -} $changed {
+  set box [[$block findInst $name] getBBox]
+  for {set row [expr {([$box yMin] - $reach_y) / 270}]} {$row <= ([$box yMax] + $reach_y) / 270} {incr row} {
+    for {set column [expr {([$box xMin] - $reach_x) / $bucket - 1}]} {$column <= ([$box xMax] + $reach_x) / $bucket} {incr column} {
+      if {![dict exists $cells_at $row,$column]} {
+        continue
+      }
+      foreach inst [dict get $cells_at $row,$column] {
+        set other [$inst getBBox]
+        if {[$other xMax] < [$box xMin] - $reach_x || [$other xMin] > [$box xMax] + $reach_x ||
+            [$other yMax] < [$box yMin] - $reach_y || [$other yMin] > [$box yMax] + $reach_y} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "route hold: $neighbours nets of neighbouring cells to reroute"
+
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

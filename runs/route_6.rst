@@ -1,0 +1,110 @@
+Run route-6
+===========
+
+The frozen RTL (c5a4050) through the flow of commit b4f3c28, in
+``build/run7``, from route-5's placed database (the placement stages are
+unchanged since). The clock tree stage repeats route-5's exactly (38 split
+and 99 delay buffers, setup -219.3 ps before its repair and -0.3 ps after).
+Every later stage reads the constraints after the parasitics (commit fcb86e2),
+so the port budgets count from a register near the mean of the wired clock
+arrivals, and the slew repair keeps a margin for the step to extracted wires.
+Detailed routing ran at twelve threads, the other stages at twelve as well.
+
+Hold stage and global route
+---------------------------
+
+Route-5 read 310 ps of slew at placement on a net (``bank_read_data[32]``, an
+INVx1 driving 21 fF of wire to two repair buffers 90 um away) that sign-off's
+extraction put at 354.5 ps, over the library's 320 ps at SS. The hold stage
+now repairs slew with a 20% margin and the routed hold stage with 10% on its
+own extraction.
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 420 buffers in 19 nets.
+   [INFO RSZ-0032] Inserted 9372 hold buffers.
+   worst slack min 7.7
+   Design area 29826 um^2 62% utilization.
+
+Global route: no overflow, 1,173,742 um, setup -61.1 ps (TNS -13,942.9 ps),
+hold -2.0 ps. With the budgets counted from the right register, no A-scan
+input path carries a hold buffer into a setup miss any more (route-5: -79.7 ps
+through six of them). The worst path is now inside the unwrapper, from
+``hint_count[1]`` through the level select into the cache's tag
+``u_cache.tag[7][7]`` (938 ps of data path, 21 cells).
+
+Detailed route
+--------------
+
+Six iterations to 0 violations in 95 minutes at twelve threads (peak 43.0 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33691.
+   [INFO DRT-0199]   Number of violations = 4068.
+   [INFO DRT-0199]   Number of violations = 2886.
+   [INFO DRT-0199]   Number of violations = 88.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 929197 um.
+   Total number of vias = 1349897.
+   [INFO ANT-0002] Found 0 net violations.
+
+Routed hold repair
+------------------
+
+On its own extraction of the routed wires, in the scan-free constraints:
+
+.. code-block:: text
+
+   worst slack max -55.7
+   worst slack min -5.6
+   tns max -12957.1
+   route hold: 0 hold buffers taken off failing input paths
+   [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+   [INFO RSZ-0032] Inserted 302 hold buffers.
+   worst slack min 8.0
+   route hold: 307 cells added or resized, 611 nets to reroute
+
+No input path that misses setup carries a hold buffer, so the new removal step
+took none off; it has not yet been seen to act on a database.
+
+The incremental global route joined the 611 nets, and the detailed route
+worked through the whole block again (462 violations after its first
+iteration, 24 minutes, peak 46.9 GB of the 47 GB machine at twelve threads).
+Its second iteration stopped on a pin that the repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_kasai_front/u_cordic_1.iteration\[9\].u_stage.x_out\[14\]$_DFF_P_/D does not have access point
+   Error: route_hold.tcl, 124 DRT-1231
+
+A new or moved cell beside an unchanged one can leave the old wire of the
+unchanged cell's pin with no legal access. The stage now also takes the wires
+off every signal net of each cell within two rows and 2 um of a changed cell,
+so the router plans those pins again, and runs at ten threads for the memory.
+
+The second attempt of the stage, from the same routed database, found 9,243
+nets of neighbouring cells beside the 611 touched ones:
+
+.. code-block:: text
+
+   route hold: 307 cells added or resized, 611 nets to reroute
+   route hold: 9243 nets of neighbouring cells to reroute
+
+Its detailed route had not ended when the session had to land, so whether the
+wider reroute clears DRT-1231 is not known yet.
+
+Not run on route-6: the setup swaps, the final database, GDS and views, every
+sign-off check, and the project's own checks on a final netlist. Next: the
+routed hold stage to its end, then ``make signoff`` on ``build/run7``.
+
+==========================  =========  ===========  =========  =============
+Stage                       Setup WNS  TNS          Hold WNS   Hold buffers
+==========================  =========  ===========  =========  =============
+route-5, global route       -79.7 ps   -15,384 ps   -2.3 ps    9,507
+route-6, global route       -61.1 ps   -13,943 ps   -2.0 ps    9,372
+route-6, routed, extracted  -55.7 ps   -12,957 ps   -5.6 ps    9,372
+route-6, routed hold        -55.7 ps   not read     +8.0 ps    9,674
+repair, before the reroute
+==========================  =========  ===========  =========  =============

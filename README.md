@@ -20,32 +20,34 @@ between them (M3 and M5 carry most of it).
 
 **The block is not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run matches the model bit for bit.
-The frozen RTL was routed four times. Run route-3 (flow of commit 932dbb0) went
+The frozen RTL was routed five times. Run route-3 (flow of commit 932dbb0) went
 through a whole `signoff run` in both modes, recorded in runs/signoff.csv:
 setup met at every corner after SLVT swaps, hold, clock and port-buffer misses
 open. Run route-4 (flow of commit 378dee6) fixed route-3's layout misses at
 their causes, and its routed database passed sign-off's routing, drc and lvs
 checks with no marker. Run route-5 (flow of commit 9b3ef18) balances the clock
-tree after it is built (split leaves, delay buffers ahead of early clock gates
-and leaves): on its routed and extracted wires the tree meets the project's
-skew limit (69.3 ps at SS) and holds every port register within 33 ps of the
-mean at both corners, and global routing reads -79.7 ps of setup against
-route-4's -93.2. Sign-off on its routed database passes the port buffers and
-reads -100.4 ps of setup and -3.6 ps of hold before the ECO stages. Its worst paths are A-scan
-inputs that carry hold buffers, put there because every stage picked the
-reference register of the port budgets before loading parasitics; commit
-fcb86e2 fixes that order and has the routed hold stage take those buffers off
-again. Route-5 reached detailed routing; its routed hold repair, setup swaps
-and a whole sign-off run are still to come (runs/route_5.rst). Every check
-that fails stands with its figure in `signoff/pending`. The block is flat, so
-sign-off's own timing is its flat timing.
+tree after it is built, and sign-off's clocks check passes on its routed
+database in both modes: every port register within 33.1 ps of the mean at SS
+(limit 47.05 ps) and 50.8 ps of clock-pin slew at TT (limit 60 ps). Run route-6
+(flow of commit b4f3c28) reads the constraints after the parasitics in every
+stage and repairs slew with a margin; it routed to 0 violations with -55.7 ps
+of setup and -5.6 ps of hold on the flow's extraction before the ECO stages
+(route-5: -100.4 ps and -3.6 ps at sign-off), and its worst setup path now lies
+inside the unwrapper, where no input port's hold buffer sits. Its routed hold
+repair put in 302 hold buffers (hold +8.0 ps on the flow's extraction), and
+the incremental detailed route then stopped on a pin that had lost its access
+point (runs/route_6.rst); the stage now reroutes the nets of the neighbouring
+cells as well. The setup swaps, the final database and a whole sign-off run of
+route-6 are still to come. Every check that fails stands with its figure in
+`signoff/pending`. The block is flat, so sign-off's own timing is its flat
+timing.
 
 ## Targets and results
 
 Figures come from commit c5a4050 (run place-2 and the source checks), from
 the flow of commit 932dbb0 on that RTL (run route-3), from the flow of commit
-378dee6 (run route-4), from the flow of commit 9b3ef18 (run route-5), or from
-the older run named. Timing at placement uses
+378dee6 (run route-4), from the flow of commit 9b3ef18 (run route-5), from the
+flow of commit b4f3c28 (run route-6), or from the older run named. Timing at placement uses
 ideal clocks and estimated wire parasitics; route-3's figures use wires
 extracted after detailed routing.
 
@@ -53,7 +55,7 @@ extracted after detailed routing.
 |---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
 | Core clock setup, routed and extracted | 941 ps | sign-off: met in both modes at every corner; flow +0.2 ps, TNS 0, after the ECO stage's SLVT swaps (-45.2 ps, TNS -8,404 ps before) | route-3 | met |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | sign-off: func -5.3 ps at FF (7 endpoints, the unwrapper's side address into tile bank 1's macro address register); shift -19.9 ps at SS on scan inputs; 11,696 hold buffers | route-3 | open |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | sign-off: func -5.3 ps at FF (7 endpoints, the unwrapper's side address into tile bank 1's macro address register); shift -19.9 ps at SS on scan inputs; 11,696 hold buffers (route-3). Route-6 on the flow's extraction of its routed wires: -5.6 ps before the routed hold repair, +8.0 ps after it with 302 buffers, whose reroute did not finish | route-3, route-6 | open |
 | Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met at placement | place-2 | estimate |
 | Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
 | Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
@@ -68,13 +70,13 @@ extracted after detailed routing.
 | Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form, outputs and 474 reset registers and 58 clock-gate enables sampled | `make reset-xcheck` | met |
 | Clock skew (own limit, 10% of the period) | 94.1 ps | route-5: 69.3 ps at SS, 48.3 ps at FF (routed and extracted, before the ECO stages; route-3: 127.7 ps and 89.7 ps) | route-5, `make clock-report` | met |
 | Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | route-5's routed database: worst port register 33.1 ps from the mean at SS, 19.8 ps at TT, 15.9 ps at FF, 0 of 239 over; worst clock-pin slew 50.8 ps at TT, 0 of 19,530 pins over; both modes (sign-off's clock_skew figure reads 135.5 ps, which no limit judges) | route-5, `signoff run --only clocks` | met |
-| Routing | no overflow, no DRC | global route: no overflow, 1,172,984 um; detailed route: 0 violations after 7 iterations, 929,438 um, 1,345,703 vias; sign-off routing, drc and lvs pass (drc in 107 of 532 windows) | route-4 | met before the hold ECO |
+| Routing | no overflow, no DRC | global route: no overflow, 1,172,984 um; detailed route: 0 violations after 7 iterations, 929,438 um, 1,345,703 vias; sign-off routing, drc and lvs pass (drc in 107 of 532 windows) (route-4). Route-6: global route without overflow, 1,173,742 um; detailed route 0 violations after 6 iterations, 929,197 um, 1,349,897 vias, 0 antenna violations | route-4, route-6 | met before the hold ECO |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | source checks, `make mutant-proofs` | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
 | CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | whole CI not yet timed |
-| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 routed, its ECO stages and a whole run still to come; open: slack (hold, and setup on A-scan inputs before the ECO), clocks (port skew, clock slew; met on route-5's estimates), electrical (scan port buffers, fixed since route-4, not yet judged) | route-3, route-4, route-5 | open |
+| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; open: slack (hold, and setup before the swaps), electrical (route-5's four repair-buffer inputs at 354.5 ps; the slew margin of commit b4f3c28 not yet judged by sign-off) | route-3, route-4, route-5, route-6 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
