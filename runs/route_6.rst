@@ -27,9 +27,11 @@ own extraction.
    Design area 29826 um^2 62% utilization.
 
 Global route: no overflow, 1,173,742 um, setup -61.1 ps (TNS -13,942.9 ps),
-hold -2.0 ps. With the budgets counted from the right register, no A-scan
-input path carries a hold buffer into a setup miss any more (route-5: -79.7 ps
-through six of them). The worst path is now inside the unwrapper, from
+hold -2.0 ps. Route-5's worst path at this stage ran from ``ascan_bscan_start``
+through six hold buffers (-79.7 ps); route-6's starts at no port, and on the
+routed wires no input path that misses setup carries a hold buffer (the routed
+hold stage below found none to take off). The worst path is now inside the
+unwrapper, from
 ``hint_count[1]`` through the level select into the cache's tag
 ``u_cache.tag[7][7]`` (938 ps of data path, 21 cells).
 
