@@ -81,21 +81,43 @@ Its second iteration stopped on a pin that the repair had not touched:
    [ERROR DRT-1231] Pin u_kasai_front/u_cordic_1.iteration\[9\].u_stage.x_out\[14\]$_DFF_P_/D does not have access point
    Error: route_hold.tcl, 124 DRT-1231
 
-A new or moved cell beside an unchanged one can leave the old wire of the
-unchanged cell's pin with no legal access. The stage now also takes the wires
-off every signal net of each cell within two rows and 2 um of a changed cell,
-so the router plans those pins again, and runs at ten threads for the memory.
+The stage was then changed to take the wires off every signal net of each
+cell within two rows and 2 um of a changed cell, on the guess that a new cell
+beside an unchanged one had left that pin without access. A second attempt of
+the stage found 9,243 such nets beside the 611 touched ones; it had not ended
+when that session had to land.
 
-The second attempt of the stage, from the same routed database, found 9,243
-nets of neighbouring cells beside the 611 touched ones:
+Second and third attempts (flow of this record's commit)
+---------------------------------------------------------
+
+The routed hold stage is now two sessions: ``route_hold.tcl`` times, repairs,
+legalizes, takes the wires off and routes globally (``route_hold_grt.odb``);
+``route_hold_drt.tcl`` routes in detail in a session without the timer, which
+works out pin access afresh. The timed session repeated the repair exactly
+(302 hold buffers, hold +8.0 ps, 611 + 9,243 nets to reroute). The fresh pin
+access found an access point on every pin:
 
 .. code-block:: text
 
-   route hold: 307 cells added or resized, 611 nets to reroute
-   route hold: 9243 nets of neighbouring cells to reroute
+   #stdCellPinNoAp        = 0
+   #stdCellPinCnt         = 452502
 
-Its detailed route had not ended when the session had to land, so whether the
-wider reroute clears DRT-1231 is not known yet.
+and the detailed route stopped again at the start of its third iteration, on
+the same pin (12,360 violations after the first iteration, 949 after the
+second, 25 minutes, peak 43.1 GB):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_kasai_front/u_cordic_1.iteration\[9\].u_stage.x_out\[14\]$_DFF_P_/D does not have access point
+
+The cells within 1.5 um and one row of that flop were read from the routed
+database and from the repaired one: they are the same cells at the same
+places, fill aside. So no new or moved cell stands beside it, and the
+neighbour guess does not explain the stop. The stage now keeps a retry list:
+when the detailed route stops on DRT-1231, the Makefile puts the pin's cell
+on the list and runs the detailed-route session again, which first takes the
+wires off every signal net of the cells on the list (three tries at most).
+The third attempt ran with that flop on the list (4 nets).
 
 Not run on route-6: the setup swaps, the final database, GDS and views, every
 sign-off check, and the project's own checks on a final netlist. Next: the

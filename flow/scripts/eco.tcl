@@ -65,8 +65,17 @@ proc swap_flavor {cells from to} {
   return $swapped
 }
 
+# setup margin, in ps on the flow's extraction, for the step to sign-off's
+# extraction; route-3 passed sign-off's setup with +0.2 ps here, so the
+# margin is a guess at the spread, which runs/ records run by run
+set eco_setup_margin 5
+
+# setup paths count as failing below the setup margin, which stands for the
+# step from the flow's extraction to sign-off's; hold paths below zero, since
+# the routed hold repair kept its own margin
 proc failing_paths {delay} {
-  return [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+  set limit [expr {$delay eq "max" ? $::eco_setup_margin : 0}]
+  return [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -slack_max $limit]
 }
 
 # setup: SLVT on the failing paths, then LVT again where that broke hold

@@ -108,10 +108,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the router stops (DRT-1231) on a pin that has no access point left beside
-# a new or moved cell, on a net that the repair did not touch (route-6), so
-# the nets of every cell that stands within two rows and 2 um of a changed
-# cell are routed again too
+# the detailed route runs in a session of its own (route_hold_drt.tcl), which
+# works out the pin access of the legalized placement afresh: in this session
+# the router took over the access points of the placement before the
+# legalization and stopped (DRT-1231, route-6) on a flop's D pin that had none
+# left beside a new cell.  A cell beside a new cell may get other access
+# points there than its routed wires end on, so the nets of every cell that
+# stands within two rows and 2 um of a changed cell are routed again too
 set reach_x 2000
 set reach_y 540
 set bucket 5000
@@ -157,18 +160,7 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/logs/congestion_route_hold.rpt
 
-# the router passes over the whole block even for a few nets, so it runs
-# only where the repair changed something
-if {[dict size $nets] > 0} {
-  detailed_route \
-    -output_drc $::env(FLOW_BUILD)/logs/route_hold_drc.rpt -droute_end_iter 10 -verbose 1
-}
-check_antennas
-save_stage route_hold_unfilled
-
-filler_placement $filler_cells
-global_connect
-check_supply
-
-save_stage route_hold
-write_def $::env(FLOW_BUILD)/route_hold.def
+# the database keeps the guides of the incremental global route for the
+# detailed route's session, which does not load the timer (route-6 peaked at
+# 46.9 GB of 47 with both in one session)
+save_stage route_hold_grt
