@@ -100,17 +100,8 @@ $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/scripts/extract.tcl
 $(FLOW_BUILD)/route_hold_grt.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/scripts/route_hold.tcl flow/constraints/scan_free.sdc
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/route_hold.log flow/scripts/route_hold.tcl
 
-# where the router stops on a pin without an access point (DRT-1231), the
-# cell goes on the retry list and the stage runs again, three tries at most
 $(FLOW_BUILD)/route_hold.odb: $(FLOW_BUILD)/route_hold_grt.odb flow/scripts/route_hold_drt.tcl
-	rm -f $(FLOW_BUILD)/route_hold_retry.txt
-	for try in 1 2 3; do \
-	  $(OPENROAD) -log $(FLOW_BUILD)/logs/route_hold_drt_$$try.log flow/scripts/route_hold_drt.tcl && exit 0; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(FLOW_BUILD)/logs/route_hold_drt_$$try.log | head -1); \
-	  test -n "$$pin" || exit 1; \
-	  echo "$${pin%/*}" >> $(FLOW_BUILD)/route_hold_retry.txt; \
-	  echo "route hold: try $$try stopped on $$pin"; \
-	done; exit 1
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/route_hold_drt.log flow/scripts/route_hold_drt.tcl
 
 # setup repair on the extracted wires by flavor swaps, which move no wire
 $(FLOW_BUILD)/eco_swaps.txt: $(FLOW_BUILD)/route_hold.odb flow/scripts/eco.tcl

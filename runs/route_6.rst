@@ -117,7 +117,26 @@ neighbour guess does not explain the stop. The stage now keeps a retry list:
 when the detailed route stops on DRT-1231, the Makefile puts the pin's cell
 on the list and runs the detailed-route session again, which first takes the
 wires off every signal net of the cells on the list (three tries at most).
-The third attempt ran with that flop on the list (4 nets).
+The third attempt ran with that flop on the list (4 nets). It went through
+the same first two iterations (12,367 and 952 violations) and stopped at the
+start of the third on another scan flop's D pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_tile_bank2.read_data\[54\]$_DFFE_PP_/D does not have access point
+
+Its abutting row neighbours (two AO21x2 to the west, a gap to the east) are
+also the same in both databases. Both stopping pins are D pins of SDFHx1
+cells that the repair left alone, in rows that it left alone, and pin access
+finds no pin without access, so the stop comes from the router's rip-up of
+the old wires in its third iteration, not from the placement. Since each try
+costs 35 to 50 minutes and may stop on a new pin, the retry list was taken
+out again:
+the detailed-route session now takes every wire off and routes the whole
+block along the kept guides (the repaired nets along the incremental global
+route, the rest along the first one), as the first detailed route did from
+the global route. That stage has not been run yet; the first detailed route
+took 95 minutes at twelve threads.
 
 Not run on route-6: the setup swaps, the final database, GDS and views, every
 sign-off check, and the project's own checks on a final netlist. Next: the

@@ -34,8 +34,8 @@ route-4b    c5a4050, flow 378dee6      global route             -93.4     -15,88
 route-5     c5a4050, flow 9b3ef18      global route, detailed   -79.7     -15,384     -2.3     0         see      29,808 (62%)       route_5.rst
                                        route                                                            record
 route-6     c5a4050, flow b4f3c28      routed; routed hold      -55.7     -12,957     -5.6     0         0        29,826 (62%)       route_6.rst
-                                       repair stopped
-                                       (DRT-1231)
+            and 63aff48                repair stopped three
+                                       times (DRT-1231)
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

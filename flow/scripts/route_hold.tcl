@@ -108,49 +108,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the detailed route runs in a session of its own (route_hold_drt.tcl), which
-# works out the pin access of the legalized placement afresh: in this session
-# the router took over the access points of the placement before the
-# legalization and stopped (DRT-1231, route-6) on a flop's D pin that had none
-# left beside a new cell.  A cell beside a new cell may get other access
-# points there than its routed wires end on, so the nets of every cell that
-# stands within two rows and 2 um of a changed cell are routed again too
-set reach_x 2000
-set reach_y 540
-set bucket 5000
-set cells_at [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCoreAutoPlaceable] && ![[$inst getMaster] isFiller]} {
-    set box [$inst getBBox]
-    dict lappend cells_at [expr {[$box yMin] / 270}],[expr {[$box xMin] / $bucket}] $inst
-  }
-}
-set neighbours 0
-dict for {name -} $changed {
-  set box [[$block findInst $name] getBBox]
-  for {set row [expr {([$box yMin] - $reach_y) / 270}]} {$row <= ([$box yMax] + $reach_y) / 270} {incr row} {
-    for {set column [expr {([$box xMin] - $reach_x) / $bucket - 1}]} {$column <= ([$box xMax] + $reach_x) / $bucket} {incr column} {
-      if {![dict exists $cells_at $row,$column]} {
-        continue
-      }
-      foreach inst [dict get $cells_at $row,$column] {
-        set other [$inst getBBox]
-        if {[$other xMax] < [$box xMin] - $reach_x || [$other xMin] > [$box xMax] + $reach_x ||
-            [$other yMax] < [$box yMin] - $reach_y || [$other yMin] > [$box yMax] + $reach_y} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "route hold: $neighbours nets of neighbouring cells to reroute"
+# the detailed route runs in a session of its own (route_hold_drt.tcl)
 
 dict for {name net} $nets {
   set wire [$net getWire]

@@ -1,38 +1,33 @@
 source flow/scripts/load.tcl
 
-# detailed route of the routed hold repair's changes, in a fresh session: the
-# router works out pin access from the legalized placement and reroutes the
-# nets whose wires route_hold.tcl took out, along the incremental global
-# route's guides; every other net keeps its wires
+# detailed route after the routed hold repair, in a fresh session without the
+# timer: the router works out pin access from the legalized placement
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(FLOW_BUILD)/route_hold_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# cells on whose pins an earlier try of this stage stopped (DRT-1231, a pin
-# without an access point, on a net that the repair did not touch): the
-# wires of every signal net on them are routed again from the guides
-set retry_list $::env(FLOW_BUILD)/route_hold_retry.txt
-set retried 0
-if {[file exists $retry_list]} {
-  set block [ord::get_db_block]
-  set list [open $retry_list]
-  while {[gets $list name] >= 0} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "route hold: no instance $name from $retry_list"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr retried
-      }
-    }
+# the router, started on the routed block with only the repaired nets
+# unrouted, stopped at the start of its third iteration on DRT-1231 (a pin
+# without an access point) three times, each time on another scan flop's D
+# pin that the repair had not touched and whose row neighbours had not changed
+# (route-6); the pin access of that session found every pin accessible. So
+# every wire comes off, and the router routes the whole block along the
+# guides, those of the incremental global route on the repaired nets and the
+# first global route's elsewhere
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  close $list
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
 }
-puts "route hold: wires of $retried nets taken out on the cells of earlier tries"
+puts "route hold: wires of $unrouted nets taken out"
 
 detailed_route \
   -output_drc $::env(FLOW_BUILD)/logs/route_hold_drc.rpt -droute_end_iter 10 -verbose 1

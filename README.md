@@ -35,10 +35,12 @@ of setup and -5.6 ps of hold on the flow's extraction before the ECO stages
 (route-5: -100.4 ps and -3.6 ps at sign-off), and its worst setup path now lies
 inside the unwrapper, where no input port's hold buffer sits. Its routed hold
 repair put in 302 hold buffers (hold +8.0 ps on the flow's extraction), and
-the incremental detailed route then stopped on a pin that had lost its access
-point (runs/route_6.rst); the stage now reroutes the nets of the neighbouring
-cells as well. The setup swaps, the final database and a whole sign-off run of
-route-6 are still to come. Every check that fails stands with its figure in
+the incremental detailed route then stopped three times at the start of its
+third iteration with DRT-1231, each time on a scan flop's D pin that the
+repair had not touched, in rows it had not changed (runs/route_6.rst). The
+stage now routes the whole block again along the kept guides, in a session of
+its own; that run, the setup swaps, the final database and a whole sign-off
+run of route-6 are still to come. Every check that fails stands with its figure in
 `signoff/pending`. The block is flat, so sign-off's own timing is its flat
 timing.
 
@@ -75,7 +77,7 @@ extracted after detailed routing.
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
-| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | whole CI not yet timed |
+| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 738c60d passed in 24.8 minutes (1,487 s) on the build machine; over the 20-minute aim |
 | Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; open: slack (hold, and setup before the swaps), electrical (route-5's four repair-buffer inputs at 354.5 ps; the slew margin of commit b4f3c28 not yet judged by sign-off) | route-3, route-4, route-5, route-6 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
@@ -121,7 +123,7 @@ as installed on the build machine.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through global placement without its timing-driven passes, the floorplan and scan check on that legalized database (and its check on a bad floorplan), and `signoff run --early` on it |
-| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with two ECO stages on the routed database: hold buffers, rerouted incrementally, then swaps of the cells of failing setup paths to SLVT, which move no wire |
+| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with two ECO stages on the routed database: hold buffers legalized and globally routed in a timed session, the whole block routed again in detail along the kept guides in a session without the timer, then swaps of the cells of setup paths within 5 ps of failing to SLVT, which move no wire |
 | `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
 | `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
 | `make hist-report` | the histogram register file's cell area and the worst setup slack of its accumulate loop at SS |
