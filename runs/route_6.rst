@@ -138,9 +138,58 @@ route, the rest along the first one), as the first detailed route did from
 the global route. That stage has not been run yet; the first detailed route
 took 95 minutes at twelve threads.
 
+Sign-off on the routed database before the ECO stages
+------------------------------------------------------
+
+``signoff run --only slack,electrical`` on ``build/run7/route.odb`` (the
+routed, filled database ahead of the routed hold repair; 16 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 951 s
+           fail pending/*: nothing fails under the pending row doppler_engine:electrical: remove the row
+   OPEN  slack        33 of 36 items passed, 956 s
+           fail setup/func/SS: -0.055723 ns (at least 0), u_unwrapper/u_queue.tail_valid[21]$_SDFF_PP0_/QN to u_unwrapper/u_queue.tail_entry[4][24]$_DFFE_PP_/D; 907 of 39958 endpoints miss, by 12.99 ns in all
+           fail hold/func/FF: -0.005636 ns (at least 0), u_kasai_front/u_line_buffer_control.delay_sample_3[7]$_DFF_P_/QN to u_kasai_front/u_line_buffer_control.current_samples[7]$_DFF_P_/D; 49 of 39948 endpoints miss, by 0.09036 ns in all
+           fail hold/shift/FF: -0.005636 ns (at least 0), (the same path); 50 of 39956 endpoints miss, by 0.09262 ns in all
+
+Electrical passes in both modes at every corner: worst slew 297.6 ps at SS,
+307.1 ps at FF on ``u_tile_store/_06824_/A1`` (limit 320 ps), worst load
+23.01 fF at FF on ``u_unwrapper/_59230_/Y`` (limit 23.04 fF), and every port
+meets a buffer. The slew margin of commit b4f3c28 cleared route-5's 354.5 ps
+pins, so the electrical pending row is removed.
+
+The shift mode's hold at SS and TT now passes (+4.3 ps at SS from
+``scan_in[3]``, route-3 -19.9 ps); at FF both modes miss on the same
+functional path as the flow saw. Setup passes at TT and FF and in shift mode.
+Sign-off's worst setup (-55.7 ps) and hold (-5.6 ps) equal the flow's own
+extraction of the same database to 0.1 ps, so on this database the two
+extractions agree at the worst endpoints; the setup swaps keep a margin of
+5 ps on the flow's figure all the same. Worst paths, from the run's
+``setup.rpt`` (func, SS) and ``hold.rpt`` (func, FF):
+
+.. code-block:: text
+
+   Startpoint: u_unwrapper/u_queue.tail_valid[21]$_SDFF_PP0_
+   Endpoint: u_unwrapper/u_queue.tail_entry[4][24]$_DFFE_PP_
+                                           1.4534   data arrival time
+                                 -0.0189    1.3977   library setup time
+                                           -0.0557   slack (VIOLATED)
+
+   Startpoint: u_kasai_front/u_line_buffer_control.delay_sample_3[7]$_DFF_P_
+   Endpoint: u_kasai_front/u_line_buffer_control.current_samples[7]$_DFF_P_
+                                            0.3093   data arrival time
+                                  0.0040    0.3150   library hold time
+                                           -0.0056   slack (VIOLATED)
+
+The hold miss is one the routed hold repair fixes on the flow's extraction
+(its first endpoint), and the setup misses are what the swap stage is for.
+
 Not run on route-6: the setup swaps, the final database, GDS and views, every
-sign-off check, and the project's own checks on a final netlist. Next: the
-routed hold stage to its end, then ``make signoff`` on ``build/run7``.
+sign-off check but slack and electrical, and the project's own checks on a
+final netlist. Next: the routed hold stage to its end (the timed session was
+run again with this record's flow; the whole-block detailed route was not),
+then ``make signoff`` on ``build/run7``.
 
 ==========================  =========  ===========  =========  =============
 Stage                       Setup WNS  TNS          Hold WNS   Hold buffers

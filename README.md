@@ -40,7 +40,10 @@ third iteration with DRT-1231, each time on a scan flop's D pin that the
 repair had not touched, in rows it had not changed (runs/route_6.rst). The
 stage now routes the whole block again along the kept guides, in a session of
 its own; that run, the setup swaps, the final database and a whole sign-off
-run of route-6 are still to come. Every check that fails stands with its figure in
+run of route-6 are still to come. Sign-off's slack and electrical checks on
+route-6's routed database, before those stages, read the same -55.7 ps of
+setup and -5.6 ps of hold as the flow's extraction, pass the shift mode's
+hold at SS and TT, and pass every slew, load and port-buffer item. Every check that fails stands with its figure in
 `signoff/pending`. The block is flat, so sign-off's own timing is its flat
 timing.
 
@@ -56,8 +59,8 @@ extracted after detailed routing.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
-| Core clock setup, routed and extracted | 941 ps | sign-off: met in both modes at every corner; flow +0.2 ps, TNS 0, after the ECO stage's SLVT swaps (-45.2 ps, TNS -8,404 ps before) | route-3 | met |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | sign-off: func -5.3 ps at FF (7 endpoints, the unwrapper's side address into tile bank 1's macro address register); shift -19.9 ps at SS on scan inputs; 11,696 hold buffers (route-3). Route-6 on the flow's extraction of its routed wires: -5.6 ps before the routed hold repair, +8.0 ps after it with 302 buffers, whose reroute did not finish | route-3, route-6 | open |
+| Core clock setup, routed and extracted | 941 ps | route-3 at sign-off: met in both modes at every corner; flow +0.2 ps, TNS 0, after the ECO stage's SLVT swaps (-45.2 ps, TNS -8,404 ps before). Route-6's routed database at sign-off, before its ECO stages: -55.7 ps at SS in func (907 endpoints, inside the unwrapper), met at TT, FF and in shift | route-3, route-6 | met on route-3; open on route-6 |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | route-6's routed database at sign-off, before the routed hold repair: -5.6 ps at FF in both modes (49 endpoints in func, the line buffer's delayed samples), shift at SS +4.3 ps from scan_in[3] (route-3: -19.9 ps); the flow's extraction reads the same -5.6 ps, and +8.0 ps after the repair with 302 buffers, whose detailed route has not yet run to its end | route-6, `signoff run --only slack,electrical` | open |
 | Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met at placement | place-2 | estimate |
 | Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
 | Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
@@ -78,7 +81,7 @@ extracted after detailed routing.
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
 | CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 738c60d passed in 24.8 minutes (1,487 s) on the build machine; over the 20-minute aim |
-| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; open: slack (hold, and setup before the swaps), electrical (route-5's four repair-buffer inputs at 354.5 ps; the slew margin of commit b4f3c28 not yet judged by sign-off) | route-3, route-4, route-5, route-6 | open |
+| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; route-6's routed database passes electrical in both modes at every corner (worst slew 307.1 ps against 320 at FF, worst load 23.01 fF against 23.04); open: slack (hold, and setup before the swaps) | route-3, route-4, route-5, route-6 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
