@@ -185,11 +185,35 @@ extractions agree at the worst endpoints; the setup swaps keep a margin of
 The hold miss is one the routed hold repair fixes on the flow's extraction
 (its first endpoint), and the setup misses are what the swap stage is for.
 
+The layout and constraint groups on the same database (``signoff run --only
+placement,macros,grid,routing,antenna,corners,parasitics,sdc,constrained,exceptions``,
+34 minutes):
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 636 s
+   PASS  macros       11 of 11 items passed, 829 s
+   PASS  parasitics   3 of 3 items passed, 1053 s
+   PASS  corners      11 of 11 items passed, 1053 s
+   PASS  routing      5 of 5 items passed, 1814 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  exceptions   3 of 3 items passed, 2014 s
+   PASS  constrained  19 of 19 items passed, 2014 s
+   PASS  sdc          21 of 21 items passed, 2014 s
+   figures: die_area_um2=48999 core_area_um2=48028 cell_area_um2=17820 wire_length_um=9.292e+05 timed_endpoints=80044
+
 Not run on route-6: the setup swaps, the final database, GDS and views, every
-sign-off check but slack and electrical, and the project's own checks on a
-final netlist. Next: the routed hold stage to its end (the timed session was
-run again with this record's flow; the whole-block detailed route was not),
-then ``make signoff`` on ``build/run7``.
+sign-off check but those above (drc, lvs, clocks, power, ir and the
+netlist and source checks were not run on it), and the project's own checks on a
+final netlist. The timed session of the routed hold stage was run again with the
+flow of commit 586300e (302 hold buffers, hold +8.0 ps, setup -55.7 ps, 307
+cells and 611 nets, no neighbour nets), and its database waits in
+``build/run7/route_hold_grt.odb``; the whole-block detailed route after it
+was not started, since it would not have ended before the session had to
+land. Next: that detailed route (about 100 minutes at twelve threads), the
+setup swaps, then ``make signoff`` on ``build/run7``.
 
 ==========================  =========  ===========  =========  =============
 Stage                       Setup WNS  TNS          Hold WNS   Hold buffers

@@ -81,7 +81,7 @@ extracted after detailed routing.
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
 | CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 738c60d passed in 24.8 minutes (1,487 s) on the build machine; over the 20-minute aim |
-| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; route-6's routed database passes electrical in both modes at every corner (worst slew 307.1 ps against 320 at FF, worst load 23.01 fF against 23.04); open: slack (hold, and setup before the swaps) | route-3, route-4, route-5, route-6 | open |
+| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; route-6's routed database, before its ECO stages, passes electrical in both modes at every corner (worst slew 307.1 ps against 320 at FF, worst load 23.01 fF against 23.04) and placement, macros, grid, routing, corners, parasitics, sdc, constrained and exceptions; open: slack (hold, and setup before the swaps) | route-3, route-4, route-5, route-6 | open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
