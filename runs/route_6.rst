@@ -224,3 +224,64 @@ route-6, routed, extracted  -55.7 ps   -12,957 ps   -5.6 ps    9,372
 route-6, routed hold        -55.7 ps   not read     +8.0 ps    9,674
 repair, before the reroute
 ==========================  =========  ===========  =========  =============
+
+Whole-block reroute, setup swaps and the whole sign-off run
+------------------------------------------------------------
+
+The routed hold stage's detailed route, with every signal wire taken off and
+the kept guides routed again (``flow/scripts/route_hold_drt.tcl``, flow of
+commit 586300e at twelve threads), from ``build/run7/route_hold_grt.odb``:
+eight iterations, 100 minutes, peak 42.6 GB, no DRT-1231 this time.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0267] cpu time = 17:44:48, elapsed time = 01:40:06, memory = 36075.01 (MB), peak = 42552.70 (MB)
+   Total wire length = 929586 um.
+   Total number of vias = 1351674.
+
+The setup swap stage on its extraction (5 minutes), with the 5 ps setup
+margin:
+
+.. code-block:: text
+
+   worst slack max -58.3
+   worst slack min 4.5
+   tns max -12744.3
+   eco round 1: 3652 cells to SLVT, 0 back to LVT, setup 4.6 ps, hold 4.5 ps
+   eco round 2: 15 cells to SLVT, 0 back to LVT, setup 5.6 ps, hold 4.5 ps
+   eco round 3: 0 cells to SLVT, 0 back to LVT, setup 5.6 ps, hold 4.5 ps
+   eco: 3667 cells in the swap list
+
+The routed hold repair's +8.0 ps on global-route estimates came to +4.5 ps on
+the extracted wires of the new route. The swap list was applied in a fresh
+session to the routed database (``final.odb``, 3,667 SLVT cells), streamed to
+GDS, extracted, and the views were written from it; the committed LEF equals
+the new one, and both Liberty views were copied to ``views/``.
+
+``signoff run -D flow=build/run7 --record -j 10`` (62 minutes) passed every
+check but two, and those failed only because their pending rows had gone
+stale:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 1549 s
+           fail pending/*: nothing fails under the pending row doppler_engine:slack: remove the row
+   ...
+           fail pending/*: nothing fails under the pending row doppler_engine:record: remove the row
+   figures: bench_bscan_wait_cycles=0 bench_ascan_samples_per_cycle=2 bench_unwrap_cycles_per_pixel=3.2351 bench_cycles=1.2176e+05 synth_cells=1.1387e+05 die_area_um2=48999 core_area_um2=48028 cell_area_um2=17843 wire_length_um=9.2959e+05 power_mw=70.38 period_ns=0.941 setup_slack_ns=0.005596 hold_slack_ns=0.005664 timed_endpoints=80044 exceptions=9 excepted_endpoints=5960 max_delays_ns=10.941
+   SIGNOFF FAIL doppler_engine (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
+
+Sign-off's setup (+5.6 ps) equals the flow's figure after the swaps, and its
+hold (+5.7 ps) lies 1.2 ps above the flow's +4.5 ps. This run's figures are
+the ones in ``runs/signoff.csv``. Both rows were removed from
+``signoff/pending``, which is now empty. A second whole run with the empty
+list was started, beside the whole run of route-7 (runs/route_7.rst) and the
+project's own checks; the kernel's out-of-memory killer ended it after
+equiv, its tenth check (the sign-off process held 16.8 GB). A third, started
+once memory allowed, was stopped after 13 minutes, when the machine had 5 GB
+left, to let the route-7 run finish. So no whole run has yet printed SIGNOFF
+PASS for route-6. Two whole sign-off runs do not fit the 47 GB machine side
+by side while both time the design.

@@ -7,7 +7,8 @@ parasitics: from placement, or from global routes where the stage is a global
 route, except route-3 and route-4, whose figures are on wires extracted after
 detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
-before the routed hold repair, in the same constraints). Route-4b and route-5
+before the routed hold repair, in the same constraints; route-6 (final): after
+the setup swaps, in the functional constraints). Route-4b and route-5
 give their figures at global routing. Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -36,6 +37,10 @@ route-5     c5a4050, flow 9b3ef18      global route, detailed   -79.7     -15,38
 route-6     c5a4050, flow b4f3c28      routed; routed hold      -55.7     -12,957     -5.6     0         0        29,826 (62%)       route_6.rst
             and 63aff48                repair stopped three
                                        times (DRT-1231)
+route-6     c5a4050, flow 586300e      whole-block reroute,     +5.6      0           +4.5     0         0        not read           route_6.rst
+(final)                                SLVT swaps, GDS, views,
+                                       whole sign-off: every
+                                       check passes
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

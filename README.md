@@ -12,76 +12,67 @@ clock and seven SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed design of run route-4 before its hold repair
-(runs/route_4.rst), supply nets hidden: the line and delay buffers on the west
-edge, tile-bank pair 1 and pair 0 in two columns with a channel between the
-upper and lower bank of each, the queue on the east edge, and the wires
-between them (M3 and M5 carry most of it).
+The picture is the final database of run route-6 (runs/route_6.rst), supply
+nets hidden: the line and delay buffers on the west edge, tile-bank pair 1
+and pair 0 in two columns with a channel between the upper and lower bank of
+each, the queue on the east edge, and the wires between them (M3 and M5
+carry most of it).
 
-**The block is not signed off.** The RTL, the reference model and the testbench
-are complete at full size, and every bench run matches the model bit for bit.
-The frozen RTL was routed five times. Run route-3 (flow of commit 932dbb0) went
-through a whole `signoff run` in both modes, recorded in runs/signoff.csv:
-setup met at every corner after SLVT swaps, hold, clock and port-buffer misses
-open. Run route-4 (flow of commit 378dee6) fixed route-3's layout misses at
-their causes, and its routed database passed sign-off's routing, drc and lvs
-checks with no marker. Run route-5 (flow of commit 9b3ef18) balances the clock
-tree after it is built, and sign-off's clocks check passes on its routed
-database in both modes: every port register within 33.1 ps of the mean at SS
-(limit 47.05 ps) and 50.8 ps of clock-pin slew at TT (limit 60 ps). Run route-6
-(flow of commit b4f3c28) reads the constraints after the parasitics in every
-stage and repairs slew with a margin; it routed to 0 violations with -55.7 ps
-of setup and -5.6 ps of hold on the flow's extraction before the ECO stages
-(route-5: -100.4 ps and -3.6 ps at sign-off), and its worst setup path now lies
-inside the unwrapper, where no input port's hold buffer sits. Its routed hold
-repair put in 302 hold buffers (hold +8.0 ps on the flow's extraction), and
-the incremental detailed route then stopped three times at the start of its
-third iteration with DRT-1231, each time on a scan flop's D pin that the
-repair had not touched, in rows it had not changed (runs/route_6.rst). The
-stage now routes the whole block again along the kept guides, in a session of
-its own; that run, the setup swaps, the final database and a whole sign-off
-run of route-6 are still to come. Sign-off's slack and electrical checks on
-route-6's routed database, before those stages, read the same -55.7 ps of
-setup and -5.6 ps of hold as the flow's extraction, pass the shift mode's
-hold at SS and TT, and pass every slew, load and port-buffer item. Every check that fails stands with its figure in
-`signoff/pending`. The block is flat, so sign-off's own timing is its flat
-timing.
+**State: the final database of run route-6 passes every sign-off check;
+the block is not yet signed off.** The RTL, the reference model and the
+testbench are complete at full size, and every bench run matches the model
+bit for bit. The frozen RTL (c5a4050) went through the flow of commits
+b4f3c28 to 586300e in `build/run7` (run route-6): placed, clock tree
+balanced, chains stitched, hold repaired, routed, hold repaired again on the
+routed wires with 302 buffers and the whole block routed again along the
+kept guides, then 3,667 cells swapped to SLVT on setup paths within 5 ps of
+failing. A whole `signoff run` on that final database and its GDS passed
+every check in both modes at every corner (setup +5.6 ps, hold +5.7 ps, the
+clock tree, DRC, LVS and IR drop within their limits), and its figures are in
+runs/signoff.csv. Its verdict still read SIGNOFF FAIL, because two rows of
+`signoff/pending` had gone stale; the list is now empty, and the runs made
+again with it did not end (one killed by the machine's out-of-memory killer,
+one stopped to free memory), so no run has yet printed SIGNOFF PASS. `make signoff` from a clean checkout has not been
+run: route-6's flow takes over six hours to GDS, added up from its stages.
+The block is flat, so sign-off's own timing is its flat timing.
 
 ## Targets and results
 
 Figures come from commit c5a4050 (run place-2 and the source checks), from
 the flow of commit 932dbb0 on that RTL (run route-3), from the flow of commit
 378dee6 (run route-4), from the flow of commit 9b3ef18 (run route-5), from the
-flow of commit b4f3c28 (run route-6), or from the older run named. Timing at placement uses
+flow of commits b4f3c28 to 586300e (run route-6, whose final database and
+whole sign-off run the commit that adds runs/route_6.rst's last section
+records), or from the older run named. Timing at placement uses
 ideal clocks and estimated wire parasitics; route-3's figures use wires
 extracted after detailed routing.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
-| Core clock setup, routed and extracted | 941 ps | route-3 at sign-off: met in both modes at every corner; flow +0.2 ps, TNS 0, after the ECO stage's SLVT swaps (-45.2 ps, TNS -8,404 ps before). Route-6's routed database at sign-off, before its ECO stages: -55.7 ps at SS in func (907 endpoints, inside the unwrapper), met at TT, FF and in shift | route-3, route-6 | met on route-3; open on route-6 |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | route-6's routed database at sign-off, before the routed hold repair: -5.6 ps at FF in both modes (49 endpoints in func, the line buffer's delayed samples), shift at SS +4.3 ps from scan_in[3] (route-3: -19.9 ps); the flow's extraction reads the same -5.6 ps, and +8.0 ps after the repair with 302 buffers, whose detailed route has not yet run to its end | route-6, `signoff run --only slack,electrical` | open |
+| Core clock setup, routed and extracted | 941 ps | route-6's final database at sign-off (whole run): met in both modes at every corner, worst +5.6 ps at SS in func; the flow's extraction reads +5.6 ps after 3,667 SLVT swaps (-58.3 ps, TNS -12,744 ps before) | route-6, `signoff run` | met |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | route-6's final database at sign-off (whole run): met in both modes at every corner, worst +5.7 ps; the flow's extraction reads +4.5 ps, after the routed hold repair (302 buffers) and the whole-block reroute | route-6, `signoff run` | met |
 | Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met at placement | place-2 | estimate |
 | Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
 | Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
 | Pins | input west, output east, ring and scan south, clocks north | 157 pins, 0 misplaced | place-2 | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply on M1, M2, M3, M5, M6, M8, M9 | place-2 | met at placement |
-| SLVT share | at most 25% of cells | 1.7% (2,191 of 126,607 cells) on the final database | route-3 | met |
-| Static IR drop | 2% per rail | VDD 0.87%, VSS 0.68% at the workload's power, fed over the M9 block pins | route-3 | met |
+| SLVT share | at most 25% of cells | 3.0% (3,667 of 123,289 cells in the final netlist, taps and fill left out) | route-6 | met |
+| Static IR drop | 2% per rail | route-6: ir passes at the workload's power (70.4 mW), fed over the M9 block pins (its figures were not kept, see runs/route_6.rst); route-3: VDD 0.87%, VSS 0.68% | route-6, route-3 | met |
 | Kasai input rate | 2 samples a cycle | 2.0 | bench workload | met |
 | Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
-| Histogram file | report area and loop slack at SS | 4,025 cells, 598.8 um2; loop slack +303.2 ps | place-2, `make hist-report` | reported |
-| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight | route-2, `make scan-shift` | met |
-| Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form, outputs and 474 reset registers and 58 clock-gate enables sampled | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | route-5: 69.3 ps at SS, 48.3 ps at FF (routed and extracted, before the ECO stages; route-3: 127.7 ps and 89.7 ps) | route-5, `make clock-report` | met |
-| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | route-5's routed database: worst port register 33.1 ps from the mean at SS, 19.8 ps at TT, 15.9 ps at FF, 0 of 239 over; worst clock-pin slew 50.8 ps at TT, 0 of 19,530 pins over; both modes (sign-off's clock_skew figure reads 135.5 ps, which no limit judges) | route-5, `signoff run --only clocks` | met |
-| Routing | no overflow, no DRC | global route: no overflow, 1,172,984 um; detailed route: 0 violations after 7 iterations, 929,438 um, 1,345,703 vias; sign-off routing, drc and lvs pass (drc in 107 of 532 windows) (route-4). Route-6: global route without overflow, 1,173,742 um; detailed route 0 violations after 6 iterations, 929,197 um, 1,349,897 vias, 0 antenna violations | route-4, route-6 | met before the hold ECO |
-| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | source checks, `make mutant-proofs` | met, survivors listed |
-| Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-3 | met |
+| Histogram file | report area and loop slack at SS | 4,089 cells (714 registers), 603.3 um2; loop slack +266.2 ps on the final database with extracted wires | route-6, `make hist-report` | reported |
+| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight in route-6's final netlist, and fails as required on a broken chain | route-6, `make scan-shift` | met |
+| Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form: no control output, reset register or clock-gate enable unknown after 100 ns of reset; fails as required on the two bad cases | `make reset-xcheck` | met |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | route-6's final database: register to register 68.1 ps at SS, 48.8 ps at FF; insertion 476.7 to 544.8 ps at SS; port registers within 31.9 ps of the mean at SS; 18 clock pins over 60 ps of slew at SS (worst 64.1 ps), which no limit judges at that corner (sign-off's TT limit passes); 9,674 hold buffers, 705.2 um2 | route-6, `make clock-report` | met |
+| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | route-6's final database: clocks passes, 16 of 16 items, both modes (its figures were not kept); route-5's routed database, with the same tree: worst port register 33.1 ps from the mean at SS, 19.8 ps at TT, 15.9 ps at FF, 0 of 239 over; worst clock-pin slew 50.8 ps at TT, 0 of 19,530 pins over | route-6, route-5, `signoff run` | met |
+| Routing | no overflow, no DRC | route-6: global route without overflow, 1,173,742 um; detailed route 0 violations after 6 iterations; after the routed hold repair the whole block routed again along the kept guides, 0 violations after 8 iterations, 929,586 um, 1,351,674 vias, 0 antenna violations; sign-off routing, drc and lvs pass on the final database and its GDS | route-6 | met |
+| Bench, coverage, mutants | sign-off bars | pass (route-6's whole run); lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | route-6, source checks, `make mutant-proofs` | met, survivors listed |
+| Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on route-6's final netlist | route-6 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-3's final database; the trial top places the block, joins its supply and times its ports (doc/integration.rst) | route-3, `make views integration-check` | to be rebuilt from the signed-off run |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-6's final database; the LEF equals route-3's, the Liberty views are committed again, and sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.6 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-6, `make views integration-check` | met |
 | CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 738c60d passed in 24.8 minutes (1,487 s) on the build machine; over the 20-minute aim |
-| Sign-off | SIGNOFF PASS | whole run of route-3 recorded in runs/signoff.csv (SIGNOFF FAIL); route-4 passes routing, drc and lvs; route-5 passes clocks; route-6 routed, its routed hold ECO, setup swaps and a whole run still to come; route-6's routed database, before its ECO stages, passes electrical in both modes at every corner (worst slew 307.1 ps against 320 at FF, worst load 23.01 fF against 23.04) and placement, macros, grid, routing, corners, parasitics, sdc, constrained and exceptions; open: slack (hold, and setup before the swaps) | route-3, route-4, route-5, route-6 | open |
+| Sign-off | SIGNOFF PASS | route-6's whole run (`signoff run -D flow=build/run7 --record`, 62 minutes, recorded in runs/signoff.csv): 28 checks passed, frozen, antenna, levels and faults not applicable; the verdict read SIGNOFF FAIL only because the slack and record rows of `signoff/pending` had gone stale; they were removed, and the runs made again with the empty list did not end (runs/route_6.rst). Open: a whole run that prints SIGNOFF PASS, and `make signoff` from a clean checkout | route-6 | passed on every check; the verdict open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
