@@ -9,15 +9,19 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_2048x39.lib
 cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_$(2)_nldm_2*.lib*))
-export SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
-export FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
+# LVT is the flow's flavor, SLVT the setup repair's and RVT the routed hold
+# repair's; the three share every layout but the implant
+export SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call cell_libs,RVT,SS) $(MACRO_LIBS)
+export FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call cell_libs,RVT,FF) $(MACRO_LIBS)
 export LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export SDC := flow/constraints/func.sdc
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export REPAIR_TIMING ?= 1
 export GPL_TIMING_DRIVEN ?= 1
 export SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
@@ -94,22 +98,14 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/scripts/detail_route.tcl
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/scripts/extract.tcl
 	EXTRACT_STAGE=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/extract_$*.log flow/scripts/extract.tcl
 
-# hold repair on the routed database with buffers, rerouted incrementally
-# (timed session: repair, legalization, incremental global route), then the
-# detailed route in a session without the timer
-$(FLOW_BUILD)/route_hold_grt.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/scripts/route_hold.tcl flow/constraints/scan_free.sdc
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/route_hold.log flow/scripts/route_hold.tcl
-
-$(FLOW_BUILD)/route_hold.odb: $(FLOW_BUILD)/route_hold_grt.odb flow/scripts/route_hold_drt.tcl
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/route_hold_drt.log flow/scripts/route_hold_drt.tcl
-
-# setup repair on the extracted wires by flavor swaps, which move no wire
-$(FLOW_BUILD)/eco_swaps.txt: $(FLOW_BUILD)/route_hold.odb flow/scripts/eco.tcl
+# hold and setup repair on the extracted wires of the routed database by
+# flavor swaps, which move no wire: SLVT on setup paths, RVT on hold paths
+$(FLOW_BUILD)/eco_swaps.txt: $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl flow/constraints/scan_free.sdc
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/scripts/eco.tcl
 
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route_hold.odb $(FLOW_BUILD)/eco_swaps.txt flow/scripts/eco_apply.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_swaps.txt flow/scripts/eco_apply.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco_apply.log flow/scripts/eco_apply.tcl
 
 # the macros have no layout of their own, so they stay empty in the stream

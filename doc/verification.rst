@@ -253,7 +253,7 @@ has one block a chain, a line ``chain N clock CLOCK length L``, the flop
 instances from ``scan_in[N]`` to ``scan_out[N]`` one a line, and ``end``.
 
 The first is a walk through the netlist. Cell functions come from the Liberty
-files of the slow corner (LVT and SLVT), and in shift ``scan_enable`` is 1. From
+files of the slow corner (LVT, SLVT and RVT), and in shift ``scan_enable`` is 1. From
 each flop's SI pin the walk goes back through buffers, inverters and gates whose
 other inputs are constant in shift, and must reach the flop before it in the list,
 or ``scan_in[N]`` for the first. ``scan_out[N]`` must come from the last flop in

@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 read_libraries
-read_db $::env(FLOW_BUILD)/route_hold.odb
+read_db $::env(FLOW_BUILD)/route.odb
+read_missing_libraries
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -64,7 +64,23 @@ proc set_cell_choice {hold_slvt} {
     unset_dont_use $slvt
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+  # RVT serves only the routed ECO's hold swaps, which name their cells
+  set_dont_use [get_lib_cells */*_ASAP7_75t_R]
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# a database placed before a cell library joined the kit's list gets it here,
+# so that a swap can find the library's masters
+proc read_missing_libraries {} {
+  set db [ord::get_db]
+  foreach lef $::env(LEFS) {
+    set name [file rootname [file tail $lef]]
+    if {[string match *_tech_* $name] || [$db findLib $name] ne "NULL"} {
+      continue
+    }
+    read_lef -library $lef
+    puts "read_missing_libraries: $name"
+  }
 }
 
 proc check_supply {} {

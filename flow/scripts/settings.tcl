@@ -24,12 +24,10 @@ set clock_layers M4-M7
 set power_layers {M8 M9}
 set clock_estimate_layer M5
 
-# hold margin of the routed repair, on the flow's own extraction
-set route_hold_margin 8
-
-# fill in both flavors, since a row beside an SLVT cell takes SLVT fill
+# fill in every flavor, since a row beside an SLVT or RVT cell takes fill
+# of its flavor
 set filler_cells {}
-foreach flavor {L SL} {
+foreach flavor {L SL R} {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend filler_cells ${cell}_ASAP7_75t_$flavor
   }

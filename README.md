@@ -34,6 +34,13 @@ runs/signoff.csv. Its verdict still read SIGNOFF FAIL, because two rows of
 again with it did not end (one killed by the machine's out-of-memory killer,
 one stopped to free memory), so no run has yet printed SIGNOFF PASS. `make signoff` from a clean checkout has not been
 run: route-6's flow takes over six hours to GDS, added up from its stages.
+The current flow (run route-7, runs/route_7.rst) repairs the routed hold
+misses by RVT swaps in the same ECO stage as the SLVT swaps, which moves no
+wire, in place of hold buffers and a second whole-block detailed route (two
+hours with its timed half); on route-6's routed database it gives setup
++6.0 ps and hold +5.2 ps at sign-off, and a whole sign-off run on its final
+database passes every check (its verdict failed on the stale pending row and
+record of the checkout it ran from, runs/route_7.rst).
 The block is flat, so sign-off's own timing is its flat timing.
 
 ## Targets and results
@@ -43,7 +50,7 @@ the flow of commit 932dbb0 on that RTL (run route-3), from the flow of commit
 378dee6 (run route-4), from the flow of commit 9b3ef18 (run route-5), from the
 flow of commits b4f3c28 to 586300e (run route-6, whose final database and
 whole sign-off run the commit that adds runs/route_6.rst's last section
-records), or from the older run named. Timing at placement uses
+records), from the current flow on route-6's routed database (run route-7), or from the older run named. Timing at placement uses
 ideal clocks and estimated wire parasitics; route-3's figures use wires
 extracted after detailed routing.
 
@@ -58,7 +65,7 @@ extracted after detailed routing.
 | Pins | input west, output east, ring and scan south, clocks north | 157 pins, 0 misplaced | place-2 | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply on M1, M2, M3, M5, M6, M8, M9 | place-2 | met at placement |
 | SLVT share | at most 25% of cells | 3.0% (3,667 of 123,289 cells in the final netlist, taps and fill left out) | route-6 | met |
-| Static IR drop | 2% per rail | route-6: ir passes at the workload's power (70.4 mW), fed over the M9 block pins (its figures were not kept, see runs/route_6.rst); route-3: VDD 0.87%, VSS 0.68% | route-6, route-3 | met |
+| Static IR drop | 2% per rail | route-6: ir passes at the workload's power (70.4 mW), fed over the M9 block pins (its figures were not kept, see runs/route_6.rst); route-7: VDD 0.73%, VSS 0.91% | route-6, route-7 | met |
 | Kasai input rate | 2 samples a cycle | 2.0 | bench workload | met |
 | Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
 | Histogram file | report area and loop slack at SS | 4,089 cells (714 registers), 603.3 um2; loop slack +266.2 ps on the final database with extracted wires | route-6, `make hist-report` | reported |
@@ -117,7 +124,7 @@ as installed on the build machine.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through global placement without its timing-driven passes, the floorplan and scan check on that legalized database (and its check on a bad floorplan), and `signoff run --early` on it |
-| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with two ECO stages on the routed database: hold buffers legalized and globally routed in a timed session, the whole block routed again in detail along the kept guides in a session without the timer, then swaps of the cells of setup paths within 5 ps of failing to SLVT, which move no wire |
+| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with an ECO stage on the routed database's own extraction that moves no wire: cells of setup paths within 5 ps of failing go to SLVT, cells of hold paths within 5 ps of failing go to RVT (the launching register and the data cells), and a fresh session applies the list |
 | `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
 | `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
 | `make hist-report` | the histogram register file's cell area and the worst setup slack of its accumulate loop at SS |
