@@ -78,7 +78,7 @@ extracted after detailed routing.
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on route-6's final netlist | route-6 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-6's final database; the LEF equals route-3's, the Liberty views are committed again, and sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.6 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-6, `make views integration-check` | met |
-| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 738c60d passed in 24.8 minutes (1,487 s) on the build machine; over the 20-minute aim |
+| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit acd68a6 passed in 30.3 minutes (1,818 s) on the build machine (738c60d: 1,487 s); over the 20-minute aim |
 | Sign-off | SIGNOFF PASS | route-6's whole run (`signoff run -D flow=build/run7 --record`, 62 minutes, recorded in runs/signoff.csv): 28 checks passed, frozen, antenna, levels and faults not applicable; the verdict read SIGNOFF FAIL only because the slack and record rows of `signoff/pending` had gone stale; they were removed, and the runs made again with the empty list did not end (runs/route_6.rst). Open: a whole run that prints SIGNOFF PASS, and `make signoff` from a clean checkout | route-6 | passed on every check; the verdict open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
