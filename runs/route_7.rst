@@ -72,10 +72,32 @@ timer after its in-place swaps, and no fresh timer reads it: a new session on
 +5.1 ps (``u_cordic_0.iteration[4].u_stage.angle_out[1]`` to the next stage at
 FF), TNS 0; a session that applied only the 578 RVT swaps to ``route.odb``
 read -55.7 ps, the figure before any swap, so the RVT swaps alone do not cause
-it. Its cause is not found. The setup rounds after the first may therefore
-have worked from wrong figures; sign-off's own slack check, below, is the
-judge of the result. A written weakness of the stage: it reports its final
-figures from the same session.
+it. A later session on route-7's ``route.odb`` and the stage's own
+extraction (``build/ecodiag``, the stage's script with a probe after the first
+round) found the cause. The -1057.0 ps belongs to
+``ascan_data[38]`` into ``u_ascan_input.input_data[38]``, whose input delay
+counts from the clock pin of ``u_line_buffer_control.previous_digits[70]``,
+the register that the A-scan budgets take as the mean arrival. That register
+was one of the launching registers swapped to RVT in the first round, and
+after the swap OpenSTA's incremental update left the endpoint's stored
+required time at 0, so its slack read as minus the arrival. A path report to
+the same endpoint in the same session recomputes it and reads +282.4 ps. The
+probe's lines:
+
+.. code-block:: text
+
+   eco round 1: 3677 cells to SLVT, 1 back to LVT, 571 to RVT, setup -1057.0 ps, hold 3.7 ps
+   diag: vertex worst path slack -1057.0
+   diag: after arrivals_invalid setup -4.0 ps, hold 3.7 ps
+
+With the arrivals invalidated the same session reads -4.0 ps, and
+``find_timing_paths``, which picks the cells of the next round, listed the
+same worst endpoints (-4.0 ps, -2.9 ps) without it, so the rounds worked from
+the right figures and only the summary lines were wrong. The swap does not
+move the reference register's clock arrival, so the budgets stay where they
+were. The summary lines should invalidate the arrivals first; that change
+waits for the next change of the flow, since it would rerun the ECO stage of
+a clean build.
 
 While writing this stage, the hold swap's guard on setup slack read the
 ``slack_max`` property as seconds where OpenSTA gives it in the user's unit
