@@ -77,8 +77,8 @@ First review
      - Gate-level bench runs from random and all-ones starts; the four-state
        simulation after reset.
      - Resolved: every bench run passes from three random starts and from all
-       ones on the synthesized and the final netlist (sign-off gatesim, run
-       route-3), and ``make reset-xcheck`` passes in the RTL and its multiplexer
+       ones on the synthesized and the final netlist (sign-off gatesim, runs
+       route-3 and route-8), and ``make reset-xcheck`` passes in the RTL and its multiplexer
        form.
    * - DR-7
      - A reset of one domain alone creates or loses a configuration transfer,
@@ -116,11 +116,10 @@ First review
      - medium
      - A placement strip of about 10 um between the tile banks and the queue.
      - The floorplan check in CI and the macro and hold checks of sign-off.
-     - Open: the floorplan check passes (run place-2) and the sign-off macros
-       items pass (run route-3), but sign-off hold fails on the routed database
-       (-5.3 ps in func at tile bank 1's address register, -19.9 ps in shift on
-       scan inputs), and the hold repair by a routed ECO is not yet run
-       (signoff/pending).
+     - Resolved: the floorplan check passes (runs place-2 and route-8), and
+       the whole sign-off run of route-8 passes the macros, placement,
+       routing and hold checks in both modes at every corner (hold +5.2 ps at
+       FF).
 
 Second review
 -------------

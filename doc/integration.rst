@@ -3,13 +3,10 @@ Integration
 
 ``doppler_engine`` is handed to the processor's top level as one hard macro on
 ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
-figures below come from the views of run route-3 (commit 932dbb0, RTL of commit
-c5a4050) and from that run's sign-off. The block is not signed off. At the
-time of these views it misses hold by 5.3 ps at FF in the functional mode and
-by 19.9 ps on two scan inputs in the shift mode, its clock tree misses
-sign-off's limits on port-register skew and clock slew, and the stream of its
-current database has not yet been through DRC and LVS. The figures will change
-with the run that closes them.
+figures below come from the views of run route-8, the release build (the
+flow of commit fe596b1 on the RTL of commit c5a4050, built from a clean
+checkout), and from that run's sign-off, which passes every check in both
+modes at every corner.
 
 Views
 -----
@@ -105,14 +102,14 @@ The specification allows a static drop of 2% on each rail, counted from the
 top's supply to every cell of the block, so the block's own drop from its M9
 pins and the top's drop to those pins must add up to at most 2%. The block's
 share was measured by sign-off with ideal supplies on the M9 pins, at the
-power of the workload below (run route-3). It rests on the assumed power of
+power of the workload below (run route-8). It rests on the assumed power of
 the SRAM macros and is an estimate.
 
 ====  ===========================  ================================
 Rail  Block, pins to cells         Left to the top, supply to pins
 ====  ===========================  ================================
-VDD   0.87% (6.12 mV)              1.13% (7.9 mV)
-VSS   0.68% (4.77 mV)              1.32% (9.2 mV)
+VDD   0.73% (5.10 mV)              1.27% (8.9 mV)
+VSS   0.91% (6.35 mV)              1.09% (7.7 mV)
 ====  ===========================  ================================
 
 Clocks
@@ -129,17 +126,17 @@ that mean.
 =========  ===============  ===================  ===================  =============  =============
 Clock      Period           Models, SS (ps)      Models, FF (ps)      Sign-off, SS   Sign-off, FF
 =========  ===============  ===================  ===================  =============  =============
-core_clk   941 ps; 10 ns    361.1 to 495.5       225.7 to 319.8       426.7 ps       265.7 ps
+core_clk   941 ps; 10 ns    420.3 to 501.5       261.3 to 319.3       479.7 ps       295.6 ps
            in shift
-ring_clk   10 ns            307.9 to 393.9       197.6 to 265.4       346.4 ps       219.3 ps
+ring_clk   10 ns            313.3 to 452.9       203.2 to 300.3       352.1 ps       223.4 ps
 =========  ===============  ===================  ===================  =============  =============
 
-The clock pins load the top's tree with 9.44 fF (``core_clk``) and 8.81 fF
-(``ring_clk``) at SS, and 9.90 fF and 9.04 fF at FF. The top's registers that
+The clock pins load the top's tree with 9.80 fF (``core_clk``) and 11.15 fF
+(``ring_clk``) at SS, and 10.26 fF and 11.38 fF at FF. The top's registers that
 exchange data with the block should see each clock at the block's insertion
 delay, which the integration check below takes as the middle of the models'
-range: 428.3 ps at SS and 272.7 ps at FF for ``core_clk``, 350.9 ps and
-231.5 ps for ``ring_clk``.
+range: 460.9 ps at SS and 290.3 ps at FF for ``core_clk``, 383.1 ps and
+251.7 ps for ``ring_clk``.
 
 Resets
 ------
@@ -169,7 +166,7 @@ Scan has eight chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0
 to 6 hold the core flops and shift on ``core_clk``, and chain 7 holds the
 ring-domain flops and shifts on ``ring_clk``, so no chain changes clock. The
 kit's scan flop has only an inverted output, so each flop inverts the bit that
-it passes on, and on run route-3 the chains of odd length invert while those
+it passes on, and on run route-8 the chains of odd length invert while those
 of even length do not. ``scan_enable`` also drives every clock gate's test
 enable. Each ``scan_out`` bit is gated by ``scan_enable`` and is 0 in the functional
 mode. The stitching stage writes the order of every chain, one instance a line
@@ -188,7 +185,7 @@ Chain  Clock       Flops   Inverts
 7      ring_clk    2,445   yes
 =====  ==========  ======  =========
 
-The lengths are those of run route-3, and the shift simulation of its stitched
+The lengths are those of run route-8, and the shift simulation of its final
 netlist passed on all eight chains.
 
 Port budgets, drivers and loads
@@ -234,9 +231,9 @@ ports are timed from the netlist, the parasitics and the shift constraints.
 
 Time the models with propagated clocks. With an ideal clock OpenSTA takes the
 tree's delay out of the arcs again (a ``macro clock tree delay`` line in the
-path report). At SS the inputs' setup and the outputs' hold then read 361 ps
+path report). At SS the inputs' setup and the outputs' hold then read 420 ps
 worse, the tree's shortest arc, and the inputs' hold and the outputs' setup
-495 ps better, its longest. With both models loaded in one session and ideal
+502 ps better, its longest. With both models loaded in one session and ideal
 clocks, the fast corner also took the slow model's tree.
 
 The seven SRAM macros (six ``fakeram_256x128`` and one ``fakeram7_2048x39``)
@@ -251,7 +248,7 @@ Power at the workload
 
 Sign-off measures the power of the final netlist with its extracted
 parasitics at TT, in the functional mode, with the activity of the bench's
-sustained workload (114.6 us at 941 ps) on run route-3. The macros' share
+sustained workload (114.6 us at 941 ps) on run route-8. The macros' share
 holds the specification's assumed 3 mW for each 256x128 macro and 4 mW for the
 2048x39 macro, 22 mW in all, so the total is an estimate. The activity comes
 from a simulation without cell delays, so glitches are not counted.
@@ -259,9 +256,9 @@ from a simulation without cell delays, so glitches are not counted.
 =========================  ===========
 Figure                     Power (mW)
 =========================  ===========
-Total                      71.2
+Total                      70.4
 Macros                     43.0
-Clock network              11.4
+Clock network              10.6
 Registers                  11.2
 Combinational logic        5.6
 Leakage, in the above      1.1
@@ -289,16 +286,16 @@ on any failure. ``make integration-check-bad`` runs it on a copy of the built
 abstract with ``irq`` left out and ``ascan_valid`` moved to the east edge, and
 passes only if the check fails on both, and on the link of ``irq``.
 
-On the views of run route-3 every item passed. The slacks rest on the timing
+On the views of run route-8 every item passed. The slacks rest on the timing
 models and are estimates.
 
 ======================  =========================  =========================
 Ports                   Setup, hold at SS (ps)     Setup, hold at FF (ps)
 ======================  =========================  =========================
-``ascan_*`` inputs      67.3, 96.5                 261.5, 50.7
-``ascan_ready``         308.4, 215.2               410.7, 117.0
-``vel_ready``           89.9, 136.6                236.1, 69.6
-``vel_*`` outputs       142.6, 206.7               292.7, 103.0
-``ring_in_*``           5,028.0, 106.7             5,102.0, 54.6
-``ring_out_*``          5,084.7, 81.1              5,148.9, 30.0
+``ascan_*`` inputs      94.3, 104.1                291.2, 52.1
+``ascan_ready``         323.2, 205.1               414.3, 113.6
+``vel_ready``           85.8, 111.8                227.3, 63.8
+``vel_*`` outputs       122.4, 233.3               286.5, 120.9
+``ring_in_*``           5,003.3, 128.9             5,084.7, 70.7
+``ring_out_*``          5,085.3, 78.3              5,152.2, 27.9
 ======================  =========================  =========================

@@ -9,7 +9,7 @@ detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
 before the routed hold repair, in the same constraints; route-6 (final): after
 the setup swaps, in the functional constraints; route-7: after the swaps, in a
-fresh session, in the scan-free constraints). Route-4b and route-5
+fresh session, in the scan-free constraints; route-8: sign-off's figures). Route-4b and route-5
 give their figures at global routing. Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -46,6 +46,8 @@ route-7     c5a4050, route-6's         RVT and SLVT swaps on    +6.0      0     
             routed database, flow      route-6's routed
             of this record             database, GDS, views,
                                        whole sign-off
+route-8     c5a4050, flow fe596b1,     clean build to GDS and   +6.0      0           +5.2     0         0        not read           route_8.rst
+            release build              views, whole sign-off
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -12,74 +12,64 @@ clock and seven SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run route-6 (runs/route_6.rst), supply
+The picture is the final database of run route-8 (runs/route_8.rst), supply
 nets hidden: the line and delay buffers on the west edge, tile-bank pair 1
 and pair 0 in two columns with a channel between the upper and lower bank of
 each, the queue on the east edge, and the wires between them (M3 and M5
 carry most of it).
 
-**State: the final database of run route-6 passes every sign-off check;
-the block is not yet signed off.** The RTL, the reference model and the
-testbench are complete at full size, and every bench run matches the model
-bit for bit. The frozen RTL (c5a4050) went through the flow of commits
-b4f3c28 to 586300e in `build/run7` (run route-6): placed, clock tree
-balanced, chains stitched, hold repaired, routed, hold repaired again on the
-routed wires with 302 buffers and the whole block routed again along the
-kept guides, then 3,667 cells swapped to SLVT on setup paths within 5 ps of
-failing. A whole `signoff run` on that final database and its GDS passed
-every check in both modes at every corner (setup +5.6 ps, hold +5.7 ps, the
-clock tree, DRC, LVS and IR drop within their limits), and its figures are in
-runs/signoff.csv. Its verdict still read SIGNOFF FAIL, because two rows of
-`signoff/pending` had gone stale; the list is now empty, and the runs made
-again with it did not end (one killed by the machine's out-of-memory killer,
-one stopped to free memory), so no run has yet printed SIGNOFF PASS. `make signoff` from a clean checkout has not been
-run: route-6's flow takes over six hours to GDS, added up from its stages.
-The current flow (run route-7, runs/route_7.rst) repairs the routed hold
-misses by RVT swaps in the same ECO stage as the SLVT swaps, which moves no
-wire, in place of hold buffers and a second whole-block detailed route (two
-hours with its timed half); on route-6's routed database it gives setup
-+6.0 ps and hold +5.2 ps at sign-off, and a whole sign-off run on its final
-database passes every check (its verdict failed on the stale pending row and
-record of the checkout it ran from, runs/route_7.rst).
+**State: signed off.** Run route-8 built the block from a clean checkout of
+commit fe596b1 (the RTL frozen at c5a4050) into an empty build folder, to
+GDS and the hand-off views, and `make signoff`'s sign-off run on that build
+(`signoff run --record`) printed SIGNOFF PASS: every check passes in both
+modes at every corner, with setup +6.0 ps at SS and hold +5.2 ps at FF, and
+runs/signoff.csv is that run's record. The project's own checks pass on the
+same final netlist and database, and each is seen to fail on its bad input.
+The flow took 4 hours 20 minutes to GDS at twelve threads, and its final
+DEF, netlist and views are byte for byte those of run route-7, so the
+flow repeats at a fixed thread count. The committed views are route-8's
+(commit cef0dee).
+
+Release 1.0 is not yet marked. `signoff run --release` refuses `--record` in
+the same run, so it is a second whole run on the same build (about an hour),
+which had not been made when this state was written.
 The block is flat, so sign-off's own timing is its flat timing.
 
 ## Targets and results
 
-Figures come from commit c5a4050 (run place-2 and the source checks), from
-the flow of commit 932dbb0 on that RTL (run route-3), from the flow of commit
-378dee6 (run route-4), from the flow of commit 9b3ef18 (run route-5), from the
-flow of commits b4f3c28 to 586300e (run route-6, whose final database and
-whole sign-off run the commit that adds runs/route_6.rst's last section
-records), from the current flow on route-6's routed database (run route-7), or from the older run named. Timing at placement uses
-ideal clocks and estimated wire parasitics; route-3's figures use wires
-extracted after detailed routing.
+Figures come from run route-8 (the release build of commit fe596b1 from a
+clean checkout, RTL c5a4050) and its sign-off and own checks, unless the row
+names another run: place-2 (placement of commit c5a4050), the source checks,
+or the CI run named. Timing at placement uses ideal clocks and estimated wire
+parasitics; route-8's timing is sign-off's, on wires extracted from the final
+database.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
-| Core clock setup, routed and extracted | 941 ps | route-6's final database at sign-off (whole run): met in both modes at every corner, worst +5.6 ps at SS in func; the flow's extraction reads +5.6 ps after 3,667 SLVT swaps (-58.3 ps, TNS -12,744 ps before) | route-6, `signoff run` | met |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | route-6's final database at sign-off (whole run): met in both modes at every corner, worst +5.7 ps; the flow's extraction reads +4.5 ps, after the routed hold repair (302 buffers) and the whole-block reroute | route-6, `signoff run` | met |
-| Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met at placement | place-2 | estimate |
+| Core clock setup, routed and extracted | 941 ps | met in both modes at every corner, worst +6.0 ps at SS in func (`u_unwrapper/t_found[1]` to `u_cache.victim_line1[3]`); the flow's extraction reads -55.7 ps (TNS -12,967 ps) before the ECO stage's 3,753 SLVT swaps | route-8, `signoff run` | met |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | met in both modes at every corner, worst +5.2 ps at FF in func; 9,372 hold buffers after the tree, and 578 RVT swaps on the routed wires (-6.4 ps before them on the flow's extraction) | route-8, `signoff run` | met |
+| Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met in both modes at every corner; sign-off's setup and hold figures above cover both clocks | route-8, `signoff run` | met |
 | Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
 | Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
 | Pins | input west, output east, ring and scan south, clocks north | 157 pins, 0 misplaced | place-2 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply on M1, M2, M3, M5, M6, M8, M9 | place-2 | met at placement |
-| SLVT share | at most 25% of cells | 3.0% (3,667 of 123,289 cells in the final netlist, taps and fill left out) | route-6 | met |
-| Static IR drop | 2% per rail | route-6: ir passes at the workload's power (70.4 mW), fed over the M9 block pins (its figures were not kept, see runs/route_6.rst); route-7: VDD 0.73%, VSS 0.91% | route-6, route-7 | met |
+| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 only (123,285 of 123,286 signal nets routed, none above M7), supply on M1, M2, M3, M5, M6, M8, M9 | route-8, `make check-floorplan` | met |
+| SLVT share | at most 25% of cells | 3.1% (3,753 of 122,982 cells in the final database, taps and fill left out); 578 cells RVT | route-8, `make check-floorplan` | met |
+| Static IR drop | 2% per rail | VDD 0.73%, VSS 0.91% at the workload's power (70.4 mW), fed over the M9 block pins | route-8, `signoff run` | met |
 | Kasai input rate | 2 samples a cycle | 2.0 | bench workload | met |
 | Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
-| Histogram file | report area and loop slack at SS | 4,089 cells (714 registers), 603.3 um2; loop slack +266.2 ps on the final database with extracted wires | route-6, `make hist-report` | reported |
-| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight in route-6's final netlist, and fails as required on a broken chain | route-6, `make scan-shift` | met |
+| Histogram file | report area and loop slack at SS | 4,070 cells (714 registers), 601.9 um2; loop slack +263.7 ps on the final database with extracted wires | route-8, `make hist-report` | reported |
+| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight in the final netlist, and fails as required on a broken chain | route-8, `make scan-shift` | met |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form: no control output, reset register or clock-gate enable unknown after 100 ns of reset; fails as required on the two bad cases | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | route-6's final database: register to register 68.1 ps at SS, 48.8 ps at FF; insertion 476.7 to 544.8 ps at SS; port registers within 31.9 ps of the mean at SS; 18 clock pins over 60 ps of slew at SS (worst 64.1 ps), which no limit judges at that corner (sign-off's TT limit passes); 9,674 hold buffers, 705.2 um2 | route-6, `make clock-report` | met |
-| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | route-6's final database: clocks passes, 16 of 16 items, both modes (its figures were not kept); route-5's routed database, with the same tree: worst port register 33.1 ps from the mean at SS, 19.8 ps at TT, 15.9 ps at FF, 0 of 239 over; worst clock-pin slew 50.8 ps at TT, 0 of 19,530 pins over | route-6, route-5, `signoff run` | met |
-| Routing | no overflow, no DRC | route-6: global route without overflow, 1,173,742 um; detailed route 0 violations after 6 iterations; after the routed hold repair the whole block routed again along the kept guides, 0 violations after 8 iterations, 929,586 um, 1,351,674 vias, 0 antenna violations; sign-off routing, drc and lvs pass on the final database and its GDS | route-6 | met |
-| Bench, coverage, mutants | sign-off bars | pass (route-6's whole run); lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst) | route-6, source checks, `make mutant-proofs` | met, survivors listed |
-| Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on route-6's final netlist | route-6 | met |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | register to register 69.7 ps at SS, 49.4 ps at FF; insertion 476.6 to 546.3 ps at SS; port registers within 33.8 ps of the mean at SS, 15.7 ps at FF; 18 clock pins over 60 ps of slew at SS (worst 64.9 ps), which no limit judges at that corner (sign-off's TT limit passes); 9,372 hold buffers, 683.2 um2 | route-8, `make clock-report` | met |
+| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | clocks passes, 16 of 16 items, both modes: worst port register 33.8 ps from the mean at SS, 20.8 ps at TT, 15.0 ps at FF, 0 of 239 over; worst clock-pin slew 50.3 ps at TT, 0 of 19,530 pins over | route-8, `signoff run` | met |
+| Routing | no overflow, no DRC | global route without overflow, 1,173,742 um; detailed route 0 violations after 6 iterations (90 minutes at twelve threads, peak 43.6 GB), 929,197 um, 1,349,897 vias; sign-off routing, drc and lvs pass on the final database and its GDS | route-8 | met |
+| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-8, source checks | met, survivors listed |
+| Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from route-6's final database; the LEF equals route-3's, the Liberty views are committed again, and sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.6 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-6, `make views integration-check` | met |
-| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit acd68a6 passed in 30.3 minutes (1,818 s) on the build machine (738c60d: 1,487 s); over the 20-minute aim |
-| Sign-off | SIGNOFF PASS | route-6's whole run (`signoff run -D flow=build/run7 --record`, 62 minutes, recorded in runs/signoff.csv): 28 checks passed, frozen, antenna, levels and faults not applicable; the verdict read SIGNOFF FAIL only because the slack and record rows of `signoff/pending` had gone stale; they were removed, and the runs made again with the empty list did not end (runs/route_6.rst). Open: a whole run that prints SIGNOFF PASS, and `make signoff` from a clean checkout | route-6 | passed on every check; the verdict open |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee); sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
+| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit fe596b1 passed in 30.8 minutes (1,847 s) on the build machine (acd68a6: 1,818 s); over the 20-minute aim, synthesis alone takes 10.7 minutes |
+| Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty | route-8 | signed off; the `--release` run is open |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
