@@ -6,7 +6,8 @@ ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
 figures below come from the views of run route-8, the release build (the
 flow of commit fe596b1 on the RTL of commit c5a4050, built from a clean
 checkout), and from that run's sign-off, which passes every check in both
-modes at every corner.
+modes at every corner. These views are release 1.0 (tag ``v1.0``), and the
+release bars of sign-off pass on the same build.
 
 Views
 -----

@@ -48,6 +48,8 @@ route-7     c5a4050, route-6's         RVT and SLVT swaps on    +6.0      0     
                                        whole sign-off
 route-8     c5a4050, flow fe596b1,     clean build to GDS and   +6.0      0           +5.2     0         0        not read           route_8.rst
             release build              views, whole sign-off
+release     route-8's build, checkout  sign-off with the        +6.0      0           +5.2     0         0        not read           release_1_0.rst
+1.0         of 34c14e0                 release bars
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -18,21 +18,34 @@ and pair 0 in two columns with a channel between the upper and lower bank of
 each, the queue on the east edge, and the wires between them (M3 and M5
 carry most of it).
 
-**State: signed off.** Run route-8 built the block from a clean checkout of
-commit fe596b1 (the RTL frozen at c5a4050) into an empty build folder, to
-GDS and the hand-off views, and `make signoff`'s sign-off run on that build
-(`signoff run --record`) printed SIGNOFF PASS: every check passes in both
-modes at every corner, with setup +6.0 ps at SS and hold +5.2 ps at FF, and
-runs/signoff.csv is that run's record. The project's own checks pass on the
-same final netlist and database, and each is seen to fail on its bad input.
-The flow took 4 hours 20 minutes to GDS at twelve threads, and its final
-DEF, netlist and views are byte for byte those of run route-7, so the
-flow repeats at a fixed thread count. The committed views are route-8's
-(commit cef0dee).
+**State: signed off and released as 1.0.** Run route-8 built the block
+from a clean checkout of commit fe596b1 (the RTL frozen at c5a4050) into an
+empty build folder, to GDS and the hand-off views, and `make signoff`'s
+sign-off run on that build (`signoff run --record`) printed SIGNOFF PASS:
+every check passes in both modes at every corner, with setup +6.0 ps at SS
+and hold +5.2 ps at FF, and runs/signoff.csv is that run's record. The
+project's own checks pass on the same final netlist and database, and each
+is seen to fail on its bad input. The flow took 4 hours 20 minutes to GDS at
+twelve threads, and its final DEF, netlist and views are byte for byte those
+of run route-7, so the flow repeats at a fixed thread count. The committed
+views are route-8's (commit cef0dee).
 
-Release 1.0 is not yet marked. `signoff run --release` refuses `--record` in
-the same run, so it is a second whole run on the same build (about an hour),
-which had not been made when this state was written.
+**Release 1.0** is the commit tagged `v1.0`. Its RTL, flow, constraints
+and sign-off configuration are those of commit fe596b1, and its views those
+of commit cef0dee. `signoff run --release` on route-8's build, from a
+checkout of commit 34c14e0, printed SIGNOFF PASS with 30 checks passed,
+the outline goals met and every recorded figure equal to runs/signoff.csv
+(runs/release_1_0.rst). The tagged commit adds only documents to 34c14e0.
+
+Open items, none of them judged by sign-off:
+
+- CI takes 26.9 minutes against its 20-minute aim, most of it synthesis.
+- The block has about 114,000 cells against the estimate of 50,000 (see below).
+- Two of the three mutant survivors are caught only by unit tests, not by the
+  top-level bench (runs/source_checks.rst).
+- Timing and power at the SRAM macros are estimates, since their views are
+  typical only.
+
 The block is flat, so sign-off's own timing is its flat timing.
 
 ## Targets and results
@@ -68,8 +81,8 @@ database.
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee); sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
-| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit fe596b1 passed in 30.8 minutes (1,847 s) on the build machine (acd68a6: 1,818 s); over the 20-minute aim, synthesis alone takes 10.7 minutes |
-| Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty | route-8 | signed off; the `--release` run is open |
+| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 34c14e0 passed in 26.9 minutes (1,612 s) on the build machine (fe596b1: 1,847 s); over the 20-minute aim, synthesis alone takes 10.7 minutes |
+| Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
