@@ -42,10 +42,12 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 
 synth: $(SYNTH_NETLIST)
 
+# one job for the platform's synthesis: its netlist and constraints share a
+# rule that is no grouped target, so under a parallel make both run yosys
 $(SYNTH_NETLIST): $(RTL_FILES) flow/config.mk flow/scripts/synth_keep.tcl
 	mkdir -p $(FLOW_BUILD)/logs
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) -j1 synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # implementation stages, each restartable from the database before it
