@@ -50,6 +50,8 @@ route-8     c5a4050, flow fe596b1,     clean build to GDS and   +6.0      0     
             release build              views, whole sign-off
 release     route-8's build, checkout  sign-off with the        +6.0      0           +5.2     0         0        not read           release_1_0.rst
 1.0         of 34c14e0                 release bars
+ci-e745176  e745176                    CI flow to global        not run   not run     not run  not run   not run  not read           ci_e745176.rst
+                                       placement, in 898 s
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

@@ -36,10 +36,12 @@ of commit cef0dee. `signoff run --release` on route-8's build, from a
 checkout of commit 34c14e0, printed SIGNOFF PASS with 30 checks passed,
 the outline goals met and every recorded figure equal to runs/signoff.csv
 (runs/release_1_0.rst). The tagged commit adds only documents to 34c14e0.
+After the release, commit e745176 changed only how make calls the platform's
+synthesis, which now runs once under a parallel make, and its netlist is the
+release's byte for byte.
 
 Open items, none of them judged by sign-off:
 
-- CI takes 26.9 minutes against its 20-minute aim, most of it synthesis.
 - The block has about 114,000 cells against the estimate of 50,000 (see below).
 - Two of the three mutant survivors are caught only by unit tests, not by the
   top-level bench (runs/source_checks.rst).
@@ -81,7 +83,7 @@ database.
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee); sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
-| CI | 20 minutes | 38 to 43 minutes alone before commit b4f3c28; now the flow stops at global placement, without its timing-driven passes (2.6 minutes instead of 50), and the checks read that database: on a clean clone at four threads, beside a detailed route: synthesis 9.5 minutes, global placement 2.6, the floorplan check and `--early` 4.2, beside the source checks (mutants 7.1 minutes) | ci | `.ci/run` on a clean checkout of commit 34c14e0 passed in 26.9 minutes (1,612 s) on the build machine (fe596b1: 1,847 s); over the 20-minute aim, synthesis alone takes 10.7 minutes |
+| CI | 20 minutes | on a clean clone with an empty HOME, alone on the machine: synthesis 6.7 minutes (one yosys run; a parallel make had run it twice, runs/ci_e745176.rst), floorplan to global placement 5.7 minutes without the timing-driven passes, the floorplan check and `--early` after it, beside the source checks (mutants 5.5 minutes) | ci-e745176 | `.ci/run` on a clean checkout of commit e745176 passed in 15.0 minutes (898 s); commit c9782a0 took 1,284 s | met |
 | Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
