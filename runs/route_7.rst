@@ -95,9 +95,26 @@ With the arrivals invalidated the same session reads -4.0 ps, and
 same worst endpoints (-4.0 ps, -2.9 ps) without it, so the rounds worked from
 the right figures and only the summary lines were wrong. The swap does not
 move the reference register's clock arrival, so the budgets stay where they
-were. The summary lines should invalidate the arrivals first; that change
-waits for the next change of the flow, since it would rerun the ECO stage of
-a clean build.
+were.
+
+The ECO stage's ``slack_summary`` now invalidates the arrivals before it
+reads the worst slacks, after the release. The stage ran
+again with it on route-8's routed database at twelve threads (8 minutes, in
+a scratch build folder), and its swap list equals route-8's byte for byte,
+so the final database and the release stand. Its lines:
+
+.. code-block:: text
+
+   eco round 1: 3677 cells to SLVT, 1 back to LVT, 571 to RVT, setup -4.0 ps, hold 3.7 ps
+   eco round 2: 77 cells to SLVT, 0 back to LVT, 7 to RVT, setup 6.0 ps, hold 5.1 ps
+   eco round 3: 0 cells to SLVT, 0 back to LVT, 0 to RVT, setup 6.0 ps, hold 5.1 ps
+   eco: 3753 cells to SLVT, 578 to RVT, 1 back to LVT, setup 6.0 ps, hold 5.1 ps
+   worst slack max 6.0
+   worst slack min 5.1
+   tns max 0.0
+
+The report after the rounds read -1057.0 ps and a TNS of -74,716.7 ps before,
+and now reads as a fresh session on ``final.odb`` does.
 
 While writing this stage, the hold swap's guard on setup slack read the
 ``slack_max`` property as seconds where OpenSTA gives it in the user's unit

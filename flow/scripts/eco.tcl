@@ -133,7 +133,11 @@ proc failing_paths {delay} {
   return [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -slack_max $limit]
 }
 
+# after an in-place swap of the A-scan budgets' reference register the
+# incremental update kept a required time of 0 at the budgeted inputs, so
+# the summary times the whole design again
 proc slack_summary {} {
+  sta::arrivals_invalid
   return "setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 }
 
