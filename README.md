@@ -36,9 +36,11 @@ of commit cef0dee. `signoff run --release` on route-8's build, from a
 checkout of commit 34c14e0, printed SIGNOFF PASS with 30 checks passed,
 the outline goals met and every recorded figure equal to runs/signoff.csv
 (runs/release_1_0.rst). The tagged commit adds only documents to 34c14e0.
-After the release, commit e745176 changed only how make calls the platform's
-synthesis, which now runs once under a parallel make, and its netlist is the
-release's byte for byte.
+Two flow commits followed the release. Commit e745176 makes the platform's
+synthesis run once under a parallel make, and its netlist is the release's
+byte for byte. Commit e3e77c2 corrects the ECO stage's summary lines, and the
+stage rerun on route-8's routed database gave the release's swap list byte
+for byte.
 
 Open items, none of them judged by sign-off:
 
