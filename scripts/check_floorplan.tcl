@@ -382,6 +382,12 @@ foreach inst [$block getInsts] {
 }
 result supply_pins [expr {$unconnected == 0}] "$unconnected unconnected"
 
+# a cell that passes its input A to Y unchanged: the kit's buffers, and its
+# HB delay cells, which the hold stage inserts as well
+proc is_buffer {master} {
+  return [expr {[string match BUF* $master] || [string match HB*xp67_* $master]}]
+}
+
 # scan: every flop a scan flop, its enable from scan_enable
 set scan_flops {}
 set plain_flops {}
@@ -395,7 +401,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm SE] getNet]
     while {$net ne "NULL" && [$net getBTerms] eq ""} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![is_buffer [[[$driver getInst] getMaster] getName]]} {
         set net NULL
         break
       }
@@ -431,7 +437,7 @@ proc scan_source {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[is_buffer $master]} {
       incr buffers
       set net [[$inst findITerm A] getNet]
     } elseif {[string match SDF* $master] && [[$driver getMTerm] getName] eq "QN"} {
