@@ -195,8 +195,10 @@ by reading found the five faults below.
        registers at release 1.0's insertion and reports those slacks, and the
        integration notes state the change that the top must rebalance.
      - ``make integration-check`` on the release's views.
-     - Open: the check is in place and reads release 1.0 against itself; the
-       release 1.1 views are not built yet.
+     - Closed on route-10's views: at release 1.0's insertion the A-scan
+       inputs read -56.8 ps and ``vel_ready`` -53.7 ps of setup at SS, and the
+       ring outputs -5.6 ps of hold at FF; the integration notes give the
+       change of insertion at SS and FF that the top must follow.
    * - CT-2
      - Most hold buffers serve the macros' 50 ps hold, which no tree changes,
        so a hold target on all buffers cannot be met by the tree alone.
@@ -209,7 +211,9 @@ by reading found the five faults below.
      - Open. The reading found 4,166 of route-8's 9,372 hold buffers on macro
        inputs, 4.67 a pin. The macros' hold check reads 50.0 ps without the
        10% check derate, which the constraints set as a late derate and so
-       apply to setup only. The new build's count is not read yet.
+       apply to setup only. Route-10: 1,947 hold cells on macro inputs, 3,621
+       register to register and 1,724 on scan (``make clock-report``); the
+       register and scan target of at most 2,405 stays open.
    * - CT-3
      - Route-8 read +7.7 ps of hold after repair with a 10 ps margin and
        -6.4 ps on the routed wires, a step of about 14 ps; a smaller margin
@@ -218,8 +222,11 @@ by reading found the five faults below.
      - The hold margin is set from that step and never below it.
      - Hold repair in all (buffers and RVT swaps) from ``make clock-report`` and
        the ECO stage.
-     - Open. The hold stage repairs at 15 ps (commit 6ba3d8f); the step to the
-       routed wires of the new tree, and the ECO's RVT swaps, are not read yet.
+     - Closed for the hold repair in all, open for the margin. The hold stage
+       repairs at 15 ps (commit 6ba3d8f). On route-10 it read +13.5 ps, the
+       routed wires -7.1 ps before the ECO (a step of about 21 ps), which 106
+       RVT swaps closed (route-8: 578). Sign-off then read +4.5 ps in the shift
+       mode at FF, under release 1.0's +5.2 ps.
    * - CT-4
      - Leaves sized to the slew limit fail once a macro's 25 fF clock pin is
        hung on them after the tree is built.
@@ -229,11 +236,15 @@ by reading found the five faults below.
      - Open. Hung on a leaf of 30 sinks, a macro took that leaf to 88 ps at
        SS whatever its driver, so each macro now has a leaf buffer of its own
        beside its pin (run tree-1.1, t17: every clock pin under 47 ps at SS on
-       the estimates). Sign-off has not judged the new tree.
+       the estimates). Closed: sign-off's clocks check passes on route-10,
+       worst clock-pin slew 51.1 ps at TT, 0 of 19,530 pins over.
    * - CT-5
      - A rise of the block's static drop eats the share left to the top, which
        was set from release 1.0's figures.
      - medium
      - The static drop is held at or below release 1.0's on each rail.
      - Sign-off's ir check, func at TT, against VDD 0.73% and VSS 0.91%.
-     - Open: the new build has not run.
+     - Failed on route-10: VDD 1.12%, VSS 1.03%. Clock cells of up to 40 uW
+       crowd at row ends beside two macros, which the rails feed from one
+       side; the tree's strong cells must keep off those row ends, or the grid
+       there must be strengthened, before 1.1 can be released.

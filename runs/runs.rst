@@ -9,7 +9,7 @@ detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
 before the routed hold repair, in the same constraints; route-6 (final): after
 the setup swaps, in the functional constraints; route-7: after the swaps, in a
-fresh session, in the scan-free constraints; route-8: sign-off's figures). Route-4b, route-5 and route-9
+fresh session, in the scan-free constraints; route-8 and route-10: sign-off's figures). Route-4b, route-5 and route-9
 give their figures at global routing (route-9 with the hold stage of commit 6ba3d8f). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -34,7 +34,7 @@ route-4     c5a4050, flow 378dee6      routed; routing, drc     -76.6     -10,87
                                        ECO on routed wires
 route-4b    c5a4050, flow 378dee6      global route             -93.4     -15,881     -0.7     0         not run  29,694 (62%)       route_5.rst
 route-5     c5a4050, flow 9b3ef18      global route, detailed   -79.7     -15,384     -2.3     0         see      29,808 (62%)       route_5.rst
-                                       route                                                            record
+                                       route                                                             record
 route-6     c5a4050, flow b4f3c28      routed; routed hold      -55.7     -12,957     -5.6     0         0        29,826 (62%)       route_6.rst
             and 63aff48                repair stopped three
                                        times (DRT-1231)
@@ -53,15 +53,18 @@ release     route-8's build, checkout  sign-off with the        +6.0      0     
 ci-e745176  e745176                    CI flow to global        not run   not run     not run  not run   not run  not read           ci_e745176.rst
                                        placement, in 898 s
 clock-      c5a4050, route-8's         reading of the tree,     +6.0      0           +5.2     -         -        -                  clock_reading_1_0.rst
-reading-1.0 databases                  paths, hold repair and
-                                       clock power
+reading-    databases                  paths, hold repair and
+1.0                                    clock power
 tree-1.1    c5a4050, route-8's placed  tree stage, 17 trees     -         -           -        -         -        -                  tree_1_1.rst
             database                   side by side, no repair
 route-9     c5a4050, route-8's placed  tree (flow 5b32689),     -57.4     -13,485     +3.1     0         see      29,434 (61%)       route_9.rst
-            database                   chains, hold (three                                              record
+            database                   chains, hold (three                                               record
                                        hold cells), global
                                        route; detailed route
                                        of the first
+route-10    c5a4050, flow b51b817,     clean build to GDS and   +11.0     0           +4.5     0         0        not read           route_10.rst
+            1.1 candidate              views, whole sign-off;
+                                       drop above 1.0's
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

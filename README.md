@@ -23,14 +23,15 @@ from a clean checkout of commit fe596b1 (the RTL frozen at c5a4050) into an
 empty build folder, to GDS and the hand-off views, and `make signoff`'s
 sign-off run on that build (`signoff run --record`) printed SIGNOFF PASS:
 every check passes in both modes at every corner, with setup +6.0 ps at SS
-and hold +5.2 ps at FF, and runs/signoff.csv is that run's record. The
+and hold +5.2 ps at FF, and runs/signoff.csv at commit c9782a0 is that run's record. The
 project's own checks pass on the same final netlist and database, and each
 is seen to fail on its bad input. The flow took 4 hours 20 minutes to GDS at
 twelve threads, and its final DEF, netlist and views are byte for byte those
 of run route-7, so the flow repeats at a fixed thread count. The committed
 views are route-8's (commit cef0dee). Release 1.1, a shorter and
-lower-power clock tree, is in progress and not released (see Release 1.1,
-in progress).
+lower-power clock tree, is built and passes sign-off but is not released,
+since its static drop and its hold margin miss their aims (see Release 1.1,
+not released).
 
 **Release 1.0** is commit c9782a0. Its RTL, flow, constraints
 and sign-off configuration are those of commit fe596b1, and its views those
@@ -44,7 +45,8 @@ byte for byte. Commit e3e77c2 corrects the ECO stage's summary lines, and the
 stage rerun on route-8's routed database gave the release's swap list byte
 for byte. Release 1.0 is rebuilt by `git checkout c9782a0` and `make signoff
 THREADS=12` from an empty `build/`; that commit's Makefile defaults to eight
-threads, while the release was built at twelve.
+threads, while the release was built at twelve. The figures of the table
+under Targets and results are release 1.0's.
 
 The flow repeats exactly only at a fixed thread count, so the Makefile's
 default, `THREADS ?= 12`, is the count that the releases are built at.
@@ -57,39 +59,55 @@ Open items, none of them judged by sign-off:
 - Timing and power at the SRAM macros are estimates, since their views are
   typical only.
 
-## Release 1.1, in progress
+## Release 1.1, not released
 
 Release 1.1 keeps the RTL, outline, macro places, pins, constraints and
 locked limits of 1.0, and rebuilds the clock trees for a shorter insertion
 delay at lower power. The RTL, the testbench and its cases equal their locked
-copies. The work so far:
+copies. The work:
 
 - the reading of 1.0's tree, run clock-reading-1.0 (runs/clock_reading_1_0.rst,
   `make clock-reading`);
 - the new tree, chosen at the tree stage on 1.0's placed database, run
   tree-1.1 (runs/tree_1_1.rst), in the flow since commit 5b32689;
 - hold repair with the kit's HB2xp67 at a 15 ps margin, commit 6ba3d8f;
-- run route-9 (runs/route_9.rst), the new flow's tree, hold and global route
-  stages on 1.0's placed database, and a detailed route of its first hold
-  variant for the tree's figures on extracted wires.
+- run route-9 (runs/route_9.rst), the new flow's stages on 1.0's placed
+  database up to global route, and a detailed route of a first hold variant;
+- run route-10 (runs/route_10.rst): `make signoff RECORD=--record` from a
+  clean checkout of commit b51b817 at twelve threads, 3 hours 24 minutes to
+  GDS, with SIGNOFF PASS (29 checks passed) and every own check passing.
+  Its views are committed (commit 5cd920c) and runs/signoff.csv is its record.
 
-No clean build of the new flow, no sign-off run on it and no views have run
-yet, so 1.1 is not released and 1.0 stays the release. The flow on this
-branch is 1.1's, so `make signoff` here builds a design that has not been
-carried through sign-off; release 1.0 is rebuilt from its own commit, as
-given above. The figures below are
-the flow's own, and the run says where they were read.
+Route-10 meets the clock, power, SLVT and hold-repair aims, but its static
+drop rose above release 1.0's on both rails, which would take from the share
+of the drop left to the top, and its worst hold slack (4.5 ps in the shift
+mode at FF) is under the 5 ps that 1.0 kept. So 1.1 is not released, and 1.0
+stays the release. `make signoff` on this branch builds route-10's design,
+and its figures are those of runs/signoff.csv.
 
-| Figure | 1.0 (route-8) | Target | 1.1 so far | Run | State |
+| Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 candidate (route-10, commit b51b817) | Run | State |
 |---|---|---|---|---|---|
-| `core_clk` mean clock arrival at SS | 479.7 ps (sign-off); 539.2 ps on the tree stage's estimates | at most 360 ps | 383.9 ps on the tree stage's estimates; 357.3 ps on route-9's routed wires by the clock report, which reads 512.5 ps for route-8 | tree-1.1, route-9 | open, not signed off |
-| `ring_clk` mean clock arrival at SS | 352.1 ps (sign-off); 410.3 ps on the estimates | not above 1.0 | 347.6 ps on the estimates; 311.5 ps routed by the clock report (route-8: 375.9 ps) | tree-1.1, route-9 | open, not signed off |
-| Clock network power at the workload | 10.56 mW (sign-off, TT); 15.8 mW at SS, default activity, tree stage | at most 8.0 mW | 11.4 mW at SS, default activity, tree stage; 7.57 mW on route-9's routed wires at TT with the workload's activity, read as the reading reads route-8's 10.56 mW | tree-1.1, route-9 | open, not signed off |
-| Total power at the workload | 70.35 mW (sign-off); logic 27.35 mW | below 1.0 | logic 24.42 mW on route-9's routed wires (clock 7.57, registers 11.21, combinational 5.65) | route-9 | open, not signed off |
-| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,345 (3,621 and 1,724) with HB2xp67 at 15 ps; 3,944 with HB4xp67, which costs 40 ps of setup | route-9 | open: set by the 15 ps margin, not by the tree (runs/route_9.rst) |
-| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,433 hold cells (541.9 um2) at the hold stage; the routed ECO has not run | route-9 | open |
-| SLVT cells | 3,753 | not above 1.0 | not read (ECO not run) | | open |
-| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | not read | | open |
+| `core_clk` mean clock arrival at SS | 479.7 ps | at most 360 ps | 328.3 ps (212.5 ps at FF) | route-10, sign-off | met |
+| `ring_clk` mean clock arrival at SS | 352.1 ps | not above 1.0 | 287.4 ps (190.4 ps at FF) | route-10, sign-off | met |
+| Clock network power at the workload | 10.56 mW | at most 8.0 mW | 7.55 mW | route-10, sign-off | met |
+| Total power at the workload | 70.35 mW | below 1.0 | 67.10 mW (logic 24.10 mW: clock 7.55, registers 11.20, combinational 5.35) | route-10, sign-off | met |
+| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,345 (3,621 and 1,724), 85 RVT swaps | route-10, `make clock-report` | open: set by the 15 ps margin that the step to routed wires asks for, not by the tree; 3,944 with HB4xp67 at 40 ps of setup (runs/route_9.rst) |
+| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,433 cells (541.9 um2) and 106 RVT swaps | route-10, `make clock-report`, ECO stage | met |
+| SLVT cells | 3,753 | not above 1.0 | 2,902 | route-10, `make check-floorplan` | met |
+| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | VDD 1.12%, VSS 1.03% | route-10, sign-off | open: clock cells of up to 40 uW crowd at row ends beside two macros (runs/route_10.rst) |
+| Port registers from the mean, SS | 33.8 ps | at most 47.05 ps | 27.9 ps | route-10, sign-off | held |
+| Clock-pin slew at TT | 50.3 ps | at most 60 ps | 51.1 ps | route-10, sign-off | held |
+| Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 62.5 / 54.0 ps | route-10, `make clock-report` | held |
+| Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +11.0 ps | route-10, sign-off | held |
+| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +4.5 ps in shift at FF (`scan_in[4]`), +5.8 ps in func | route-10, sign-off | open: 0.5 ps short |
+| Routing, DRC, LVS | clean | clean | clean, 0 violations, 921,181 um | route-10, sign-off | held |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` not run | route-10 | held |
+
+The views of route-10 keep 1.0's abstract byte for byte, and the integration
+check passes on them. They move the clock interface: at 1.0's insertion the
+A-scan inputs and `vel_ready` read -56.8 and -53.7 ps of setup at SS, so a top
+must rebalance to them (doc/integration.rst, Change of the clock interface
+from release 1.0).
 
 The block is flat, so sign-off's own timing is its flat timing.
 
@@ -125,7 +143,7 @@ database.
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-8, source checks | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee); sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee), and kept in views/release_1_0 since route-10's views took their place in views/; sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
 | CI | 20 minutes | on a clean clone with an empty HOME, alone on the machine: synthesis 6.7 minutes (one yosys run; a parallel make had run it twice, runs/ci_e745176.rst), floorplan to global placement 5.7 minutes without the timing-driven passes, the floorplan check and `--early` after it, beside the source checks (mutants 5.5 minutes) | ci-e745176 | `.ci/run` on a clean checkout of commit e745176 passed in 15.0 minutes (898 s); commit c9782a0 took 1,284 s | met |
 | Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
 
