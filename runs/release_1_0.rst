@@ -31,9 +31,9 @@ route-8's ``--record`` run wrote. So the figures of the README's table stand
 for the release. The three mutant survivors are the listed ones (the source
 checks record), and the notes are those of route-8's run.
 
-Release 1.0 is tagged ``v1.0`` on the commit that adds this record. That
-commit changes only documents against 34c14e0, so its ``make signoff`` builds
-the same design, flow and views.
+Release 1.0 is commit c9782a0, the commit that adds this record; the
+repository keeps no tags. It changes only documents against 34c14e0, so
+its ``make signoff`` builds the same design, flow and views.
 
 Not run for the release: a further whole ``make signoff`` from a new clean
 checkout. Route-8 is that run (the clean build and ``make signoff``'s two

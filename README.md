@@ -38,7 +38,7 @@ and sign-off configuration are those of commit fe596b1, and its views those
 of commit cef0dee. `signoff run --release` on route-8's build, from a
 checkout of commit 34c14e0, printed SIGNOFF PASS with 30 checks passed,
 the outline goals met and every recorded figure equal to runs/signoff.csv
-(runs/release_1_0.rst). The tagged commit adds only documents to 34c14e0.
+(runs/release_1_0.rst). Commit c9782a0 adds only documents to 34c14e0.
 Two flow commits followed the release. Commit e745176 makes the platform's
 synthesis run once under a parallel make, and its netlist is the release's
 byte for byte. Commit e3e77c2 corrects the ECO stage's summary lines, and the
