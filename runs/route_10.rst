@@ -57,6 +57,14 @@ extraction of the routed database (route-8: -55.7 and -6.4 ps), and its
 swaps left +11.0 and +5.1 ps. It swapped 2,902 cells to SLVT (route-8:
 3,753) and 106 to RVT (route-8: 578).
 
+.. image:: layout_route_10.png
+
+The picture is route-10's final database, written by ``make picture
+PICTURE_ODB=build/flow/final.odb`` (flow/scripts/picture.tcl), supply nets
+hidden. The two spots of highest drop lie at (64.4, 186.0) um, the east end
+of the channel between tile banks 3 and 2, and at (19.5, 213.8) um, on the
+line buffer's east edge.
+
 Views
 -----
 
