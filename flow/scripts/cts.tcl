@@ -144,7 +144,87 @@ foreach inst [$block getInsts] {
 }
 puts "clock buffers resized: $resized"
 
+# clock cells keep off the ends of rows. There the followpin rails are fed
+# from one side only, and route-10's static drop peaked on tree buffers and
+# clock gates standing at row ends beside the macros (7.9 mV on a trunk
+# buffer at a row's first site), while no cell 3 um or more from a row end
+# dropped over 5.8 mV. A gap of 6 um puts an M5 strap (5.4 um pitch) between
+# a clock cell and the row's end
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set clock_row_end_gap [expr {int(ceil(6.0 * $dbu / $site_width)) * $site_width}]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_end_moves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match clkbuf_* [$inst getName]] && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set width [$master getWidth]
+  # the builder's new cells are not yet on rows: take the nearest row
+  set y [$box yMin]
+  set row_y ""
+  dict for {candidate -} $row_spans {
+    if {$row_y eq "" || abs($candidate - $y) < abs($row_y - $y)} {
+      set row_y $candidate
+    }
+  }
+  # the row segment nearest the cell, which legalizing would put it on
+  set centre [expr {$x + $width / 2}]
+  set nearest ""
+  foreach span [dict get $row_spans $row_y] {
+    lassign $span row_x0 row_x1
+    set gap [expr {$centre < $row_x0 ? $row_x0 - $centre : ($centre > $row_x1 ? $centre - $row_x1 : 0)}]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $span
+      set nearest_gap $gap
+    }
+  }
+  lassign $nearest row_x0 row_x1
+  set low [expr {$row_x0 + $clock_row_end_gap}]
+  set high [expr {$row_x1 - $clock_row_end_gap - $width}]
+  if {$low > $high} {
+    set target [expr {($row_x0 + $row_x1 - $width) / 2}]
+  } else {
+    set target [expr {min(max($x, $low), $high)}]
+  }
+  if {$target != $x || $row_y != $y} {
+    $inst setLocation $target $row_y
+    incr row_end_moves
+  }
+}
+puts "$row_end_moves clock cells put on rows at least 6 um from their ends"
+
 detailed_placement
+
+# the legalizer may shift a moved cell back: count those left near an end
+proc clock_cells_near_row_ends {block row_spans gap} {
+  set near 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $row_spans [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $row_spans [$box yMin]] {
+      lassign $span row_x0 row_x1
+      if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1
+          && ([$box xMin] - $row_x0 < $gap || $row_x1 - [$box xMax] < $gap)
+          && $row_x1 - $row_x0 > 2 * $gap + [$box getDX]} {
+        incr near
+      }
+    }
+  }
+  return $near
+}
+puts "clock cells within 6 um of a row end after legalizing: [clock_cells_near_row_ends $block $row_spans $clock_row_end_gap]"
 
 # the port budgets and the propagated clocks follow the tree from here on
 set_wire_rc -clock -layer M5

@@ -120,8 +120,11 @@ set eco_setup_margin 5
 
 # hold margin, in ps on the flow's extraction: sign-off's hold on route-6's
 # routed database read within 0.1 ps of this extraction, and the margin also
-# stands for the top level's view of the block
-set eco_hold_margin 5
+# stands for the top level's view of the block. Route-10 ended at +5.1 ps
+# here and read +4.5 ps at sign-off (shift mode, FF, a scan input, whose
+# launch sign-off refers to the clock pin of the register that its
+# constraints pick), so the margin keeps 2 ps over the 5 ps held at sign-off
+set eco_hold_margin 7
 
 # setup slack, in ps, that a cell's outputs keep before a hold swap slows
 # it; the setup swaps of the next round repair what a hold swap costs
