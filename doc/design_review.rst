@@ -226,7 +226,9 @@ by reading found the five faults below.
        repairs at 15 ps (commit 6ba3d8f). On route-10 it read +13.5 ps, the
        routed wires -7.1 ps before the ECO (a step of about 21 ps), which 106
        RVT swaps closed (route-8: 578). Sign-off then read +4.5 ps in the shift
-       mode at FF, under release 1.0's +5.2 ps.
+       mode at FF, under release 1.0's +5.2 ps. Route-11 (ECO margin 7 ps)
+       ended the ECO at +7.1 ps, but sign-off and a fresh session on its final
+       database read +3.3 ps at FF on one scan link; still open.
    * - CT-4
      - Leaves sized to the slew limit fail once a macro's 25 fF clock pin is
        hung on them after the tree is built.
@@ -246,5 +248,6 @@ by reading found the five faults below.
      - Sign-off's ir check, func at TT, against VDD 0.73% and VSS 0.91%.
      - Failed on route-10: VDD 1.12%, VSS 1.03%. Clock cells of up to 40 uW
        crowd at row ends beside two macros, which the rails feed from one
-       side; the tree's strong cells must keep off those row ends, or the grid
-       there must be strengthened, before 1.1 can be released.
+       side. Closed on route-11, whose tree stage keeps every tree buffer and
+       clock gate at least 6 um from the ends of its row (commit fcbf2a7):
+       VDD 0.68%, VSS 0.73%, worst at a tile bank's macro on both rails.

@@ -5,13 +5,13 @@ Integration
 ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
 released views are release 1.0's (commit c9782a0), kept unchanged in
 ``views/release_1_0``. The views under ``views/`` and the figures below come
-from run route-10, a build for release 1.1 (the flow of commit b51b817 on the
-RTL of commit c5a4050, built from a clean checkout at twelve threads), and
-from that run's sign-off, which passes every check in both modes at every
-corner. Route-10 keeps release 1.0's RTL, outline, macro places, pins and
-constraints and has a new clock tree, so its abstract equals 1.0's and its
-timing models differ. It is not released, since its static drop is above
-release 1.0's (see Power) and its worst hold slack is 4.5 ps. A top that
+from run route-11, a build for release 1.1 (the flow of commit fcbf2a7 on the
+RTL of commit c5a4050, at twelve threads), and from that run's sign-off,
+which passes every check in both modes at every corner. Route-11 keeps
+release 1.0's RTL, outline, macro places, pins and constraints and has a new
+clock tree, so its abstract equals 1.0's and its timing models differ. It is
+not released, since its worst hold slack is 3.3 ps at FF, under the 5 ps that
+release 1.0 keeps. A top that
 takes it must rebalance its clock to the new insertion delay (see Change of
 the clock interface from release 1.0).
 
@@ -113,18 +113,18 @@ power of the workload below. It rests on the assumed power of the SRAM macros
 and is an estimate.
 
 ====  ===========================  ===========================  ================================
-Rail  Release 1.0 (route-8)        These views (route-10)       Left to the top, route-10
+Rail  Release 1.0 (route-8)        These views (route-11)       Left to the top, route-11
 ====  ===========================  ===========================  ================================
-VDD   0.73% (5.10 mV)              1.12% (7.87 mV)              0.88% (6.1 mV)
-VSS   0.91% (6.35 mV)              1.03% (7.24 mV)              0.97% (6.8 mV)
+VDD   0.73% (5.10 mV)              0.68% (4.79 mV)              1.32% (9.2 mV)
+VSS   0.91% (6.35 mV)              0.73% (5.12 mV)              1.27% (8.9 mV)
 ====  ===========================  ===========================  ================================
 
-Route-10's drop is higher than release 1.0's on both rails, at two spots
-where clock cells crowd at row ends beside a macro: VDD at (64.4, 186.0) um,
-east of the channel between tile banks 3 and 2, and VSS at (19.5, 213.8) um,
-beside the line buffer. A top sized to release 1.0's share has 0.39% less
-on VDD and 0.12% less on VSS with these views. This is why route-10 is not
-released (runs/route_10.rst).
+Route-11's drop is below release 1.0's on both rails, so a top sized to
+release 1.0's share keeps its margin. Its worst point on each rail is tile
+bank 0's macro, at (141.3, 227.3) um. Run route-10, with the same tree but
+clock cells at the ends of rows beside the macros, read 1.12% and 1.03%
+there; the tree stage now keeps clock cells at least 6 um from the ends of
+rows (runs/route_11.rst).
 
 Clocks
 ------
@@ -140,54 +140,54 @@ that mean.
 =========  ===============  ===================  ===================  =============  =============
 Clock      Period           Models, SS (ps)      Models, FF (ps)      Sign-off, SS   Sign-off, FF
 =========  ===============  ===================  ===================  =============  =============
-core_clk   941 ps; 10 ns    272.1 to 348.4       178.7 to 242.2       328.3 ps       212.5 ps
+core_clk   941 ps; 10 ns    274.0 to 347.0       173.8 to 241.7       328.3 ps       212.5 ps
            in shift
-ring_clk   10 ns            236.7 to 315.1       163.2 to 220.5       287.4 ps       190.4 ps
+ring_clk   10 ns            238.7 to 330.0       164.9 to 231.6       290.1 ps       192.7 ps
 =========  ===============  ===================  ===================  =============  =============
 
-The clock pins load the top's tree with 11.07 fF (``core_clk``) and 11.42 fF
-(``ring_clk``) at SS, and 11.53 fF and 11.88 fF at FF; release 1.0's loaded it
+The clock pins load the top's tree with 9.92 fF (``core_clk``) and 11.78 fF
+(``ring_clk``) at SS, and 10.37 fF and 12.24 fF at FF; release 1.0's loaded it
 with 9.80 and 11.15 fF at SS, 10.26 and 11.38 fF at FF. The top's registers
 that exchange data with the block should see each clock at the block's
 insertion delay, which the integration check below takes as the middle of the
-models' range: 310.3 ps at SS and 210.5 ps at FF for ``core_clk``, 275.9 ps
-and 191.8 ps for ``ring_clk``.
+models' range: 310.5 ps at SS and 207.8 ps at FF for ``core_clk``, 284.3 ps
+and 198.2 ps for ``ring_clk``.
 
 Change of the clock interface from release 1.0
 ----------------------------------------------
 
-Route-10's trees are shorter than release 1.0's. By the middle of the
+Route-11's trees are shorter than release 1.0's. By the middle of the
 models' ranges, as the integration check takes it:
 
 =========  ==========================  ==========================
-Clock      SS: 1.0, route-10, change   FF: 1.0, route-10, change
+Clock      SS: 1.0, route-11, change   FF: 1.0, route-11, change
 =========  ==========================  ==========================
-core_clk   460.9, 310.3, -150.7        290.3, 210.5, -79.8
-ring_clk   383.1, 275.9, -107.2        251.7, 191.8, -59.9
+core_clk   460.9, 310.5, -150.5        290.3, 207.8, -82.6
+ring_clk   383.1, 284.3, -98.7         251.7, 198.2, -53.5
 =========  ==========================  ==========================
 
 A top whose tree was balanced to release 1.0 clocks the block's neighbours
-that much late for route-10. The integration check times route-10's
+that much late for route-11. The integration check times route-11's
 models with the outside registers at release 1.0's insertion, and on the
-views of run route-10 three port groups then fail their budgets (the
+views of run route-11 three port groups then fail their budgets (the
 ``REPORT`` lines of ``make integration-check``):
 
 ==========================  ========================  ===================
-Ports                       At release 1.0's          At route-10's
+Ports                       At release 1.0's          At route-11's
                             insertion (ps)            insertion (ps)
 ==========================  ========================  ===================
-``ascan_*`` inputs, setup   -56.8 at SS               93.8 at SS
-``vel_ready``, setup        -53.7 at SS               97.0 at SS
-``ring_out_*``, hold        -5.6 at FF                54.3 at FF
+``ascan_*`` inputs, setup   -72.1 at SS               78.4 at SS
+``vel_ready``, setup        -62.3 at SS               88.2 at SS
+``ring_out_*``, hold        -5.4 at FF                48.1 at FF
 ==========================  ========================  ===================
 
 Every other group keeps a positive slack at release 1.0's insertion. The top
 must therefore rebalance its own trees: the registers that exchange data with
 the block on ``core_clk`` (the FFT engine's A-scan outputs and ``ascan_ready``
 input, the DMA writer's ``vel_*`` inputs and ``vel_ready`` output) move
-150.7 ps earlier at SS and 79.8 ps earlier at FF, and those on ``ring_clk``
-(the register ring's neighbours) 107.2 ps and 59.9 ps earlier, to the middle
-of route-10's models. The block's pins, outline and supply straps are
+150.5 ps earlier at SS and 82.6 ps earlier at FF, and those on ``ring_clk``
+(the register ring's neighbours) 98.7 ps and 53.5 ps earlier, to the middle
+of route-11's models. The block's pins, outline and supply straps are
 release 1.0's, so nothing else of the top changes.
 
 Resets
@@ -218,7 +218,7 @@ Scan has eight chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0
 to 6 hold the core flops and shift on ``core_clk``, and chain 7 holds the
 ring-domain flops and shifts on ``ring_clk``, so no chain changes clock. The
 kit's scan flop has only an inverted output, so each flop inverts the bit that
-it passes on, and on run route-10 the chains of odd length invert while those
+it passes on, and on run route-11 the chains of odd length invert while those
 of even length do not. ``scan_enable`` also drives every clock gate's test
 enable. Each ``scan_out`` bit is gated by ``scan_enable`` and is 0 in the functional
 mode. The stitching stage writes the order of every chain, one instance a line
@@ -237,7 +237,7 @@ Chain  Clock       Flops   Inverts
 7      ring_clk    2,445   yes
 =====  ==========  ======  =========
 
-The lengths are those of run route-10, equal to release 1.0's, and the shift
+The lengths are those of run route-11, equal to release 1.0's, and the shift
 simulation of its final netlist passed on all eight chains.
 
 Port budgets, drivers and loads
@@ -300,7 +300,7 @@ Power at the workload
 
 Sign-off measures the power of the final netlist with its extracted
 parasitics at TT, in the functional mode, with the activity of the bench's
-sustained workload (114.6 us at 941 ps), here on run route-10. The activity
+sustained workload (114.6 us at 941 ps), here on run route-11. The activity
 comes from a simulation without cell delays, so glitches are not counted.
 
 Sign-off's macro figure is not the specification's. The specification gives
@@ -308,26 +308,26 @@ the SRAMs no power model and assumes 3 mW for each 256x128 macro and 4 mW for
 the 2048x39 macro, 22 mW in all. Sign-off adds that assumed power to what the
 fakeram Liberty's own power tables give for the same activity (about 21.0 mW),
 so its macro share is 43.0 mW. Its internal, switching and leakage figures
-(36.36, 7.64 and 1.10 mW on route-10, 45.10 mW in all) are the logic's power
+(36.35, 7.64 and 1.10 mW on route-11, 45.09 mW in all) are the logic's power
 and the macros' Liberty power, and leave the assumed 22 mW out. Both totals
 are given below.
 
 =========================  ================  ================
-Figure                     Route-8 (1.0)     Route-10
+Figure                     Route-8 (1.0)     Route-11
 =========================  ================  ================
 Clock network              10.56             7.55
 Registers                  11.18             11.20
-Combinational logic        5.60              5.35
-Logic in all               27.35             24.10
+Combinational logic        5.60              5.33
+Logic in all               27.35             24.09
 Macros, assumed            22.00             22.00
-Total, specification       49.35             46.10
+Total, specification       49.35             46.09
 Macros, sign-off           43.00             43.00
-Total, sign-off            70.35             67.10
+Total, sign-off            70.35             67.09
 Leakage, logic and macros  1.11              1.10
 =========================  ================  ================
 
 The static drop above rests on sign-off's total (the drop analysis of both
-rails reads a total power of 6.71e-02 W on route-10 and 7.03e-02 W on
+rails reads a total power of 6.71e-02 W on route-11 and 7.03e-02 W on
 route-8), so it counts the macros' Liberty power on top of the assumed power
 and is pessimistic by about 21 mW of macro power.
 
@@ -369,18 +369,18 @@ runs the check on release 1.0's abstract with ``ascan_offset[7]`` moved two
 tracks up the west edge and one ``VDD`` strap narrowed to 1.2 um, and passes
 only if the comparison with release 1.0 is the one item that fails.
 
-On the views of run route-10 every item passed, the comparison
+On the views of run route-11 every item passed, the comparison
 with release 1.0 included: the abstract equals release 1.0's byte for byte.
-The slacks at route-10's insertion rest on the timing models and are
+The slacks at route-11's insertion rest on the timing models and are
 estimates; those at release 1.0's insertion are given above.
 
 ======================  =========================  =========================
 Ports                   Setup, hold at SS (ps)     Setup, hold at FF (ps)
 ======================  =========================  =========================
-``ascan_*`` inputs      93.8, 74.1                 289.7, 47.6
-``ascan_ready``         293.0, 235.3               389.7, 138.3
-``vel_ready``           97.0, 122.5                240.6, 58.4
-``vel_*`` outputs       63.5, 238.8                260.3, 127.2
-``ring_in_*``           5,012.7, 94.4              5,099.0, 47.6
-``ring_out_*``          5,049.5, 118.1             5,130.3, 54.3
+``ascan_*`` inputs      78.4, 80.3                 287.3, 45.1
+``ascan_ready``         307.7, 219.8               399.7, 128.3
+``vel_ready``           88.2, 126.1                239.2, 57.8
+``vel_*`` outputs       31.9, 232.7                242.0, 125.2
+``ring_in_*``           5,004.6, 104.0             5,093.4, 54.4
+``ring_out_*``          5,055.6, 110.0             5,135.6, 48.1
 ======================  =========================  =========================

@@ -9,7 +9,7 @@ detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
 before the routed hold repair, in the same constraints; route-6 (final): after
 the setup swaps, in the functional constraints; route-7: after the swaps, in a
-fresh session, in the scan-free constraints; route-8 and route-10: sign-off's figures). Route-4b, route-5 and route-9
+fresh session, in the scan-free constraints; route-8, route-10 and route-11: sign-off's figures). Route-4b, route-5 and route-9
 give their figures at global routing (route-9 with the hold stage of commit 6ba3d8f). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -65,6 +65,10 @@ route-9     c5a4050, route-8's placed  tree (flow 5b32689),     -57.4     -13,48
 route-10    c5a4050, flow b51b817,     clean build to GDS and   +11.0     0           +4.5     0         0        not read           route_10.rst
             1.1 candidate              views, whole sign-off;
                                        drop above 1.0's
+route-11    c5a4050, flow fcbf2a7,     clean build to GDS and   +7.7      0           +3.3     0         0        not read           route_11.rst
+            1.1 candidate              views, whole sign-off;
+                                       drop below 1.0's, hold
+                                       3.3 ps
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

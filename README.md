@@ -30,8 +30,8 @@ twelve threads, and its final DEF, netlist and views are byte for byte those
 of run route-7, so the flow repeats at a fixed thread count. The committed
 views are route-8's (commit cef0dee). Release 1.1, a shorter and
 lower-power clock tree, is built and passes sign-off but is not released,
-since its static drop and its hold margin miss their aims (see Release 1.1,
-not released).
+since its worst hold slack (3.3 ps at FF) is under the 5 ps that 1.0 keeps
+(see Release 1.1, not released).
 
 **Release 1.0** is commit c9782a0. Its RTL, flow, constraints
 and sign-off configuration are those of commit fe596b1, and its views those
@@ -74,38 +74,48 @@ copies. The work:
 - run route-9 (runs/route_9.rst), the new flow's stages on 1.0's placed
   database up to global route, and a detailed route of a first hold variant;
 - run route-10 (runs/route_10.rst): `make signoff RECORD=--record` from a
-  clean checkout of commit b51b817 at twelve threads, 3 hours 24 minutes to
-  GDS, with SIGNOFF PASS (29 checks passed) and every own check passing.
-  Its views are committed (commit 5cd920c) and runs/signoff.csv is its record.
+  clean checkout of commit b51b817 at twelve threads, with SIGNOFF PASS (29
+  checks passed); its static drop rose above 1.0's, where clock cells stood at
+  row ends beside the macros, and its worst hold slack read 4.5 ps;
+- the tree stage keeps every tree buffer and clock gate at least 6 um from
+  the ends of its row, and the routed ECO's hold margin is 7 ps, commit
+  fcbf2a7;
+- run route-11 (runs/route_11.rst): `make signoff RECORD=--record` at twelve
+  threads on the flow of commit fcbf2a7 (started on a clean checkout of
+  a2db7e7 and moved to fcbf2a7 before the tree stage, whose inputs alone
+  differ), 3 hours 15 minutes to GDS, with SIGNOFF PASS (29 checks passed).
+  Its views are committed (commit ab055de) and runs/signoff.csv is its record.
 
-Route-10 meets the clock, power, SLVT and hold-repair aims, but its static
-drop rose above release 1.0's on both rails, which would take from the share
-of the drop left to the top, and its worst hold slack (4.5 ps in the shift
-mode at FF) is under the 5 ps that 1.0 kept. So 1.1 is not released, and 1.0
-stays the release. `make signoff` on this branch builds route-10's design,
-and its figures are those of runs/signoff.csv.
+Route-11 meets the clock, power, SLVT, hold-repair-in-all and static-drop
+aims, and its drop is now below release 1.0's on both rails. Its worst hold
+slack, 3.3 ps at FF in both modes on one scan link (a register's output
+straight to the scan input of the next register in its chain, clocked 16.0 ps
+later at FF once the common path's pessimism is taken out), is under the 5 ps
+that 1.0 kept. So 1.1 is not released, and 1.0 stays the release. `make signoff`
+on this branch builds route-11's design, and its figures are those of
+runs/signoff.csv.
 
-| Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 candidate (route-10, commit b51b817) | Run | State |
+| Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 candidate (route-11, commit fcbf2a7) | Run | State |
 |---|---|---|---|---|---|
-| `core_clk` mean clock arrival at SS | 479.7 ps | at most 360 ps | 328.3 ps (212.5 ps at FF) | route-10, sign-off | met |
-| `ring_clk` mean clock arrival at SS | 352.1 ps | not above 1.0 | 287.4 ps (190.4 ps at FF) | route-10, sign-off | met |
-| Clock network power at the workload | 10.56 mW | at most 8.0 mW | 7.55 mW | route-10, sign-off | met |
-| Total power at the workload | 70.35 mW | below 1.0 | 67.10 mW (logic 24.10 mW: clock 7.55, registers 11.20, combinational 5.35) | route-10, sign-off | met |
-| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,345 (3,621 and 1,724), 85 RVT swaps | route-10, `make clock-report` | open: set by the 15 ps margin that the step to routed wires asks for, not by the tree; 3,944 with HB4xp67 at 40 ps of setup (runs/route_9.rst) |
-| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,433 cells (541.9 um2) and 106 RVT swaps | route-10, `make clock-report`, ECO stage | met |
-| SLVT cells | 3,753 | not above 1.0 | 2,902 | route-10, `make check-floorplan` | met |
-| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | VDD 1.12%, VSS 1.03% | route-10, sign-off | open: clock cells of up to 40 uW crowd at row ends beside two macros (runs/route_10.rst) |
-| Port registers from the mean, SS | 33.8 ps | at most 47.05 ps | 27.9 ps | route-10, sign-off | held |
-| Clock-pin slew at TT | 50.3 ps | at most 60 ps | 51.1 ps | route-10, sign-off | held |
-| Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 62.5 / 54.0 ps | route-10, `make clock-report` | held |
-| Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +11.0 ps | route-10, sign-off | held |
-| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +4.5 ps in shift at FF (`scan_in[4]`), +5.8 ps in func | route-10, sign-off | open: 0.5 ps short |
-| Routing, DRC, LVS | clean | clean | clean, 0 violations, 921,181 um | route-10, sign-off | held |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` not run | route-10 | held |
+| `core_clk` mean clock arrival at SS | 479.7 ps | at most 360 ps | 328.3 ps (212.5 ps at FF) | route-11, sign-off | met |
+| `ring_clk` mean clock arrival at SS | 352.1 ps | not above 1.0 | 290.1 ps (192.7 ps at FF) | route-11, sign-off | met |
+| Clock network power at the workload | 10.56 mW | at most 8.0 mW | 7.55 mW | route-11, sign-off | met |
+| Total power at the workload | 70.35 mW | below 1.0 | 67.09 mW (logic 24.09 mW: clock 7.55, registers 11.20, combinational 5.33) | route-11, sign-off | met |
+| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,191 (3,425 and 1,766), 151 RVT swaps | route-11, `make clock-report` | open: set by the 15 ps margin that the step to routed wires asks for, not by the tree; 3,944 with HB4xp67 at 40 ps of setup (runs/route_9.rst) |
+| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,151 cells (521.3 um2) and 166 RVT swaps | route-11, `make clock-report`, ECO stage | met |
+| SLVT cells | 3,753 | not above 1.0 | 2,910 | route-11, `make check-floorplan` | met |
+| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | VDD 0.68%, VSS 0.73% (route-10: 1.12%, 1.03%) | route-11, sign-off | met |
+| Port registers from the mean, SS | 33.8 ps | at most 47.05 ps | 22.2 ps | route-11, sign-off | held |
+| Clock-pin slew at TT | 50.3 ps | at most 60 ps | 49.8 ps | route-11, sign-off | held |
+| Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 63.0 / 56.8 ps | route-11, `make clock-report` | held |
+| Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +7.7 ps | route-11, sign-off | held |
+| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +3.3 ps at FF, func and shift (route-10: +4.5 ps) | route-11, sign-off | open: 1.7 ps short, one scan link; the ECO stage read +7.1 ps at its end, and a fresh session on its final database reads +3.3 ps (runs/route_11.rst) |
+| Routing, DRC, LVS | clean | clean | clean, 0 violations, 920,977 um | route-11, sign-off | held |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` not run | route-11 | held |
 
-The views of route-10 keep 1.0's abstract byte for byte, and the integration
+The views of route-11 keep 1.0's abstract byte for byte, and the integration
 check passes on them. They move the clock interface: at 1.0's insertion the
-A-scan inputs and `vel_ready` read -56.8 and -53.7 ps of setup at SS, so a top
+A-scan inputs and `vel_ready` read -72.1 and -62.3 ps of setup at SS, so a top
 must rebalance to them (doc/integration.rst, Change of the clock interface
 from release 1.0).
 
@@ -143,7 +153,7 @@ database.
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-8, source checks | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee), and kept in views/release_1_0 since route-10's views took their place in views/; sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee), and kept in views/release_1_0 since the 1.1 candidates' views (route-10's, now route-11's) took their place in views/; sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
 | CI | 20 minutes | on a clean clone with an empty HOME, alone on the machine: synthesis 6.7 minutes (one yosys run; a parallel make had run it twice, runs/ci_e745176.rst), floorplan to global placement 5.7 minutes without the timing-driven passes, the floorplan check and `--early` after it, beside the source checks (mutants 5.5 minutes) | ci-e745176 | `.ci/run` on a clean checkout of commit e745176 passed in 15.0 minutes (898 s); commit c9782a0 took 1,284 s | met |
 | Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
 
