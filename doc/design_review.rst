@@ -228,7 +228,11 @@ by reading found the five faults below.
        RVT swaps closed (route-8: 578). Sign-off then read +4.5 ps in the shift
        mode at FF, under release 1.0's +5.2 ps. Route-11 (ECO margin 7 ps)
        ended the ECO at +7.1 ps, but sign-off and a fresh session on its final
-       database read +3.3 ps at FF on one scan link; still open.
+       database read +3.3 ps at FF on one scan link, because the ECO read
+       its parasitics once for two corners and timed the fast corner without
+       wires. With a read for each corner, run eco-11 on route-11's routed
+       database reads +7.1 ps at FF in sign-off's slack check; open until a
+       whole sign-off of that build.
    * - CT-4
      - Leaves sized to the slew limit fail once a macro's 25 fF clock pin is
        hung on them after the tree is built.

@@ -233,3 +233,38 @@ its budget, and why it keeps falling was not read.
 
 Not run on this build: ``signoff run --release``, since the hold margin
 keeps release 1.0 the release.
+
+Run eco-11
+----------
+
+Run eco-11 is the ECO stage as the commit that adds this section has it,
+reading the SPEF once for each corner, run again on route-11's routed database (``make
+final.gds final.spef`` in a build folder of its own whose databases up to
+``route.odb`` are route-11's, at twelve threads), then sign-off's slack
+check alone on the result (``signoff run --only slack`` with its own
+``--out``). Its ECO read the routed database at -45.9 ps of setup (as
+route-11's) and +0.3 ps of hold (route-11's ECO: -3.6 ps, without wires at
+FF), and swapped 2,905 cells to SLVT and 62 to RVT (route-11: 2,905 and
+166):
+
+.. code-block:: text
+
+   eco round 1: 2851 cells to SLVT, 0 back to LVT, 62 to RVT, setup -17.3 ps, hold 7.1 ps
+   eco round 2: 54 cells to SLVT, 0 back to LVT, 0 to RVT, setup 7.7 ps, hold 7.1 ps
+   eco: 2905 cells to SLVT, 62 to RVT, 0 back to LVT, setup 7.7 ps, hold 7.1 ps
+
+   PASS  slack        36 of 36 items passed, 745 s
+   figures: period_ns=0.941 setup_slack_ns=0.007693 hold_slack_ns=0.007132
+   hold/func/FF   0.007132 ns, u_bulk_phase/u_phase_histogram/bin[17].count[14]$_SDFF_PP0_/QN to u_bulk_phase/u_phase_histogram/search_counts[30]$_DFF_P_/D
+   hold/shift/FF  0.007132 ns, the same path
+   SIGNOFF PARTIAL doppler_engine (not signed off): 1 passed; not run: every other check
+
+Sign-off's hold at FF now equals the ECO's own figure (+7.1 ps in both
+modes), and setup is unchanged (+7.7 ps). The scan link that limited
+route-11 reads +11.8 ps in a fresh session on this database. Only the slack
+check was run on eco-11: its views, the other checks, the own checks and a
+``--record`` run are not, so route-11 stays the recorded build, and
+runs/signoff.csv is route-11's record. A ``make signoff`` from a clean
+checkout of that commit should build route-11's databases up to the routed
+one, since no script before the ECO changed, and eco-11's final database
+from there; that build was not run.

@@ -9,7 +9,7 @@ detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
 before the routed hold repair, in the same constraints; route-6 (final): after
 the setup swaps, in the functional constraints; route-7: after the swaps, in a
-fresh session, in the scan-free constraints; route-8, route-10 and route-11: sign-off's figures). Route-4b, route-5 and route-9
+fresh session, in the scan-free constraints; route-8, route-10 and route-11: sign-off's figures; eco-11: sign-off's slack check). Route-4b, route-5 and route-9
 give their figures at global routing (route-9 with the hold stage of commit 6ba3d8f). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -69,6 +69,9 @@ route-11    c5a4050, flow fcbf2a7,     clean build to GDS and   +7.7      0     
             1.1 candidate              views, whole sign-off;
                                        drop below 1.0's, hold
                                        3.3 ps
+eco-11      c5a4050, route-11's        ECO with parasitics for  +7.7      0           +7.1     -         -        not read           route_11.rst
+            routed database            each corner, sign-off's
+                                       slack check alone
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

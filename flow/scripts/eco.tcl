@@ -12,7 +12,11 @@ read_missing_libraries
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/eco_before.spef
-read_spef $::env(FLOW_BUILD)/eco_before.spef
+# one read for each corner: read once, the parasitics annotate the slow
+# corner alone and the fast corner's hold is timed without wires (route-11's
+# ECO ended at +7.1 ps of hold, and its final database reads +3.3 ps)
+read_spef -corner slow $::env(FLOW_BUILD)/eco_before.spef
+read_spef -corner fast $::env(FLOW_BUILD)/eco_before.spef
 read_constraints
 check_constraints
 

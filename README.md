@@ -91,9 +91,18 @@ aims, and its drop is now below release 1.0's on both rails. Its worst hold
 slack, 3.3 ps at FF in both modes on one scan link (a register's output
 straight to the scan input of the next register in its chain, clocked 16.0 ps
 later at FF once the common path's pessimism is taken out), is under the 5 ps
-that 1.0 kept. So 1.1 is not released, and 1.0 stays the release. `make signoff`
-on this branch builds route-11's design, and its figures are those of
-runs/signoff.csv.
+that 1.0 kept. So 1.1 is not released, and 1.0 stays the release.
+
+The ECO stage of route-11 timed the fast corner without wires, since it read
+its parasitics once for two corners, and so printed +7.1 ps of hold where the
+database had +3.3 ps. It now reads them for each corner. Run eco-11, that
+stage again on route-11's routed database, reads +7.1 ps of hold at FF in
+both modes and +7.7 ps of setup in sign-off's slack check, with 62 RVT swaps
+(runs/route_11.rst, Run eco-11). Only the slack check was run on it, so
+route-11 stays the recorded build: runs/signoff.csv and the committed views
+are route-11's, while `make signoff` on this branch builds route-11's
+databases up to the routed one and then eco-11's ECO, whose sign-off
+`--record` and `--release` runs are still to do.
 
 | Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 candidate (route-11, commit fcbf2a7) | Run | State |
 |---|---|---|---|---|---|
@@ -109,7 +118,7 @@ runs/signoff.csv.
 | Clock-pin slew at TT | 50.3 ps | at most 60 ps | 49.8 ps | route-11, sign-off | held |
 | Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 63.0 / 56.8 ps | route-11, `make clock-report` | held |
 | Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +7.7 ps | route-11, sign-off | held |
-| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +3.3 ps at FF, func and shift (route-10: +4.5 ps) | route-11, sign-off | open: 1.7 ps short, one scan link; the ECO stage read +7.1 ps at its end, and a fresh session on its final database reads +3.3 ps (runs/route_11.rst) |
+| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +3.3 ps at FF, func and shift (route-10: +4.5 ps); eco-11: +7.1 ps | route-11, sign-off; eco-11, sign-off's slack check alone | open: route-11 is 1.7 ps short on one scan link, since its ECO timed the fast corner without wires; eco-11 reads +7.1 ps, without a whole sign-off yet (runs/route_11.rst) |
 | Routing, DRC, LVS | clean | clean | clean, 0 violations, 920,977 um | route-11, sign-off | held |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` not run | route-11 | held |
 
