@@ -198,7 +198,8 @@ by reading found the five faults below.
      - Closed on route-10's views: at release 1.0's insertion the A-scan
        inputs read -56.8 ps and ``vel_ready`` -53.7 ps of setup at SS, and the
        ring outputs -5.6 ps of hold at FF; the integration notes give the
-       change of insertion at SS and FF that the top must follow.
+       change of insertion at SS and FF that the top must follow. On release
+       1.1's views (run eco-11): -72.1 ps, -62.3 ps and -5.4 ps.
    * - CT-2
      - Most hold buffers serve the macros' 50 ps hold, which no tree changes,
        so a hold target on all buffers cannot be met by the tree alone.
@@ -212,8 +213,10 @@ by reading found the five faults below.
        inputs, 4.67 a pin. The macros' hold check reads 50.0 ps without the
        10% check derate, which the constraints set as a late derate and so
        apply to setup only. Route-10: 1,947 hold cells on macro inputs, 3,621
-       register to register and 1,724 on scan (``make clock-report``); the
-       register and scan target of at most 2,405 stays open.
+       register to register and 1,724 on scan (``make clock-report``).
+       Release 1.1 (run eco-11): 1,817 on macro inputs, 3,425 register to
+       register and 1,766 on scan; the register and scan target of at most
+       2,405 stays open.
    * - CT-3
      - Route-8 read +7.7 ps of hold after repair with a 10 ps margin and
        -6.4 ps on the routed wires, a step of about 14 ps; a smaller margin
@@ -230,9 +233,12 @@ by reading found the five faults below.
        ended the ECO at +7.1 ps, but sign-off and a fresh session on its final
        database read +3.3 ps at FF on one scan link, because the ECO read
        its parasitics once for two corners and timed the fast corner without
-       wires. With a read for each corner, run eco-11 on route-11's routed
-       database reads +7.1 ps at FF in sign-off's slack check; open until a
-       whole sign-off of that build.
+       wires. Closed on run eco-11, release 1.1's build: the ECO reads its
+       parasitics once for each corner (commit 445eb42), and rerun on
+       route-11's routed database it swapped 62 cells to RVT and ended at
+       +7.1 ps; the whole sign-off of that build (``--record`` and
+       ``--release``) reads +7.1 ps of hold at FF in both modes
+       (runs/release_1_1.rst).
    * - CT-4
      - Leaves sized to the slew limit fail once a macro's 25 fF clock pin is
        hung on them after the tree is built.

@@ -3,17 +3,16 @@ Integration
 
 ``doppler_engine`` is handed to the processor's top level as one hard macro on
 ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
-released views are release 1.0's (commit c9782a0), kept unchanged in
-``views/release_1_0``. The views under ``views/`` and the figures below come
-from run route-11, a build for release 1.1 (the flow of commit fcbf2a7 on the
-RTL of commit c5a4050, at twelve threads), and from that run's sign-off,
-which passes every check in both modes at every corner. Route-11 keeps
-release 1.0's RTL, outline, macro places, pins and constraints and has a new
-clock tree, so its abstract equals 1.0's and its timing models differ. It is
-not released, since its worst hold slack is 3.3 ps at FF, under the 5 ps that
-release 1.0 keeps. A top that
-takes it must rebalance its clock to the new insertion delay (see Change of
-the clock interface from release 1.0).
+released views are release 1.1's, under ``views/``, and the figures below
+come from its build, run eco-11 (route-11's databases up to the routed one
+and the ECO stage of commit 445eb42, on the RTL of commit c5a4050, at twelve
+threads), and from that build's sign-off, which passes every check in both
+modes at every corner. Release 1.1 keeps release 1.0's RTL, outline, macro
+places, pins and constraints and has a new clock tree, so its abstract equals
+1.0's and its timing models differ. Release 1.0's views (commit c9782a0) are
+kept unchanged in ``views/release_1_0``. A top that took release 1.0 must
+rebalance its clock to the new insertion delay (see Change of the clock
+interface from release 1.0).
 
 Views
 -----
@@ -113,14 +112,15 @@ power of the workload below. It rests on the assumed power of the SRAM macros
 and is an estimate.
 
 ====  ===========================  ===========================  ================================
-Rail  Release 1.0 (route-8)        These views (route-11)       Left to the top, route-11
+Rail  Release 1.0 (route-8)        Release 1.1 (eco-11)         Left to the top, release 1.1
 ====  ===========================  ===========================  ================================
 VDD   0.73% (5.10 mV)              0.68% (4.79 mV)              1.32% (9.2 mV)
 VSS   0.91% (6.35 mV)              0.73% (5.12 mV)              1.27% (8.9 mV)
 ====  ===========================  ===========================  ================================
 
-Route-11's drop is below release 1.0's on both rails, so a top sized to
-release 1.0's share keeps its margin. Its worst point on each rail is tile
+Release 1.1's drop is below release 1.0's on both rails, so a top sized to
+release 1.0's share keeps its margin. Eco-11 has route-11's cells and wires,
+and its drop equals route-11's. Its worst point on each rail is tile
 bank 0's macro, at (141.3, 227.3) um. Run route-10, with the same tree but
 clock cells at the ends of rows beside the macros, read 1.12% and 1.03%
 there; the tree stage now keeps clock cells at least 6 um from the ends of
@@ -156,24 +156,24 @@ and 198.2 ps for ``ring_clk``.
 Change of the clock interface from release 1.0
 ----------------------------------------------
 
-Route-11's trees are shorter than release 1.0's. By the middle of the
+Release 1.1's trees are shorter than release 1.0's. By the middle of the
 models' ranges, as the integration check takes it:
 
 =========  ==========================  ==========================
-Clock      SS: 1.0, route-11, change   FF: 1.0, route-11, change
+Clock      SS: 1.0, 1.1, change        FF: 1.0, 1.1, change     
 =========  ==========================  ==========================
 core_clk   460.9, 310.5, -150.5        290.3, 207.8, -82.6
 ring_clk   383.1, 284.3, -98.7         251.7, 198.2, -53.5
 =========  ==========================  ==========================
 
 A top whose tree was balanced to release 1.0 clocks the block's neighbours
-that much late for route-11. The integration check times route-11's
-models with the outside registers at release 1.0's insertion, and on the
-views of run route-11 three port groups then fail their budgets (the
+that much late for release 1.1. The integration check times release 1.1's
+models with the outside registers at release 1.0's insertion, and on
+release 1.1's views three port groups then fail their budgets (the
 ``REPORT`` lines of ``make integration-check``):
 
 ==========================  ========================  ===================
-Ports                       At release 1.0's          At route-11's
+Ports                       At release 1.0's          At release 1.1's
                             insertion (ps)            insertion (ps)
 ==========================  ========================  ===================
 ``ascan_*`` inputs, setup   -72.1 at SS               78.4 at SS
@@ -187,7 +187,7 @@ the block on ``core_clk`` (the FFT engine's A-scan outputs and ``ascan_ready``
 input, the DMA writer's ``vel_*`` inputs and ``vel_ready`` output) move
 150.5 ps earlier at SS and 82.6 ps earlier at FF, and those on ``ring_clk``
 (the register ring's neighbours) 98.7 ps and 53.5 ps earlier, to the middle
-of route-11's models. The block's pins, outline and supply straps are
+of release 1.1's models. The block's pins, outline and supply straps are
 release 1.0's, so nothing else of the top changes.
 
 Resets
@@ -218,7 +218,7 @@ Scan has eight chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0
 to 6 hold the core flops and shift on ``core_clk``, and chain 7 holds the
 ring-domain flops and shifts on ``ring_clk``, so no chain changes clock. The
 kit's scan flop has only an inverted output, so each flop inverts the bit that
-it passes on, and on run route-11 the chains of odd length invert while those
+it passes on, and on release 1.1's build the chains of odd length invert while those
 of even length do not. ``scan_enable`` also drives every clock gate's test
 enable. Each ``scan_out`` bit is gated by ``scan_enable`` and is 0 in the functional
 mode. The stitching stage writes the order of every chain, one instance a line
@@ -237,7 +237,7 @@ Chain  Clock       Flops   Inverts
 7      ring_clk    2,445   yes
 =====  ==========  ======  =========
 
-The lengths are those of run route-11, equal to release 1.0's, and the shift
+The lengths are those of release 1.1's build, equal to release 1.0's, and the shift
 simulation of its final netlist passed on all eight chains.
 
 Port budgets, drivers and loads
@@ -300,7 +300,8 @@ Power at the workload
 
 Sign-off measures the power of the final netlist with its extracted
 parasitics at TT, in the functional mode, with the activity of the bench's
-sustained workload (114.6 us at 941 ps), here on run route-11. The activity
+sustained workload (114.6 us at 941 ps), here on release 1.1's build (run
+eco-11). The activity
 comes from a simulation without cell delays, so glitches are not counted.
 
 Sign-off's macro figure is not the specification's. The specification gives
@@ -308,12 +309,12 @@ the SRAMs no power model and assumes 3 mW for each 256x128 macro and 4 mW for
 the 2048x39 macro, 22 mW in all. Sign-off adds that assumed power to what the
 fakeram Liberty's own power tables give for the same activity (about 21.0 mW),
 so its macro share is 43.0 mW. Its internal, switching and leakage figures
-(36.35, 7.64 and 1.10 mW on route-11, 45.09 mW in all) are the logic's power
+(36.35, 7.64 and 1.10 mW on release 1.1, 45.09 mW in all) are the logic's power
 and the macros' Liberty power, and leave the assumed 22 mW out. Both totals
 are given below.
 
 =========================  ================  ================
-Figure                     Route-8 (1.0)     Route-11
+Figure                     Route-8 (1.0)     Eco-11 (1.1)
 =========================  ================  ================
 Clock network              10.56             7.55
 Registers                  11.18             11.20
@@ -327,7 +328,7 @@ Leakage, logic and macros  1.11              1.10
 =========================  ================  ================
 
 The static drop above rests on sign-off's total (the drop analysis of both
-rails reads a total power of 6.71e-02 W on route-11 and 7.03e-02 W on
+rails reads a total power of 6.71e-02 W on release 1.1 and 7.03e-02 W on
 route-8), so it counts the macros' Liberty power on top of the assumed power
 and is pessimistic by about 21 mW of macro power.
 
@@ -369,9 +370,9 @@ runs the check on release 1.0's abstract with ``ascan_offset[7]`` moved two
 tracks up the west edge and one ``VDD`` strap narrowed to 1.2 um, and passes
 only if the comparison with release 1.0 is the one item that fails.
 
-On the views of run route-11 every item passed, the comparison
+On release 1.1's views every item passed, the comparison
 with release 1.0 included: the abstract equals release 1.0's byte for byte.
-The slacks at route-11's insertion rest on the timing models and are
+The slacks at release 1.1's insertion rest on the timing models and are
 estimates; those at release 1.0's insertion are given above.
 
 ======================  =========================  =========================

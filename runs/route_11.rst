@@ -268,3 +268,7 @@ runs/signoff.csv is route-11's record. A ``make signoff`` from a clean
 checkout of that commit should build route-11's databases up to the routed
 one, since no script before the ECO changed, and eco-11's final database
 from there; that build was not run.
+
+The whole sign-off of eco-11 (``--record`` and ``--release``), its own
+checks and its views came later, and eco-11 became release 1.1: see
+runs/release_1_1.rst.

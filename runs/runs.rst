@@ -72,6 +72,9 @@ route-11    c5a4050, flow fcbf2a7,     clean build to GDS and   +7.7      0     
 eco-11      c5a4050, route-11's        ECO with parasitics for  +7.7      0           +7.1     -         -        not read           route_11.rst
             routed database            each corner, sign-off's
                                        slack check alone
+eco-11      c5a4050, flow 445eb42,     the same build: whole    +7.7      0           +7.1     0         0        not read           release_1_1.rst
+(release)   release 1.1                sign-off, --record and
+                                       --release, views
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

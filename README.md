@@ -10,56 +10,72 @@ quality-guided flood fill, streams the unwrapped phase out and integrates it ove
 up to 16 vessel spans a B-scan. It is one flat block on ASAP7 with a 941 ps core
 clock and seven SRAM macros.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_route_11.png)
 
-The picture is the final database of run route-8 (runs/route_8.rst), supply
-nets hidden: the line and delay buffers on the west edge, tile-bank pair 1
-and pair 0 in two columns with a channel between the upper and lower bank of
+The picture is the final database of run route-11 (runs/route_11.rst), supply
+nets hidden. Release 1.1's build has route-11's cells and wires, since its ECO
+stage only swaps flavors, and its own picture equals this one byte for byte.
+It shows the line and delay buffers on the west edge, tile-bank pair 1 and
+pair 0 in two columns with a channel between the upper and lower bank of
 each, the queue on the east edge, and the wires between them (M3 and M5
-carry most of it).
+carry most of it). Release 1.0's layout is runs/layout.png (run route-8).
 
-**State: signed off and released as 1.0.** Run route-8 built the block
-from a clean checkout of commit fe596b1 (the RTL frozen at c5a4050) into an
-empty build folder, to GDS and the hand-off views, and `make signoff`'s
-sign-off run on that build (`signoff run --record`) printed SIGNOFF PASS:
-every check passes in both modes at every corner, with setup +6.0 ps at SS
-and hold +5.2 ps at FF, and runs/signoff.csv at commit c9782a0 is that run's record. The
-project's own checks pass on the same final netlist and database, and each
-is seen to fail on its bad input. The flow took 4 hours 20 minutes to GDS at
-twelve threads, and its final DEF, netlist and views are byte for byte those
-of run route-7, so the flow repeats at a fixed thread count. The committed
-views are route-8's (commit cef0dee). Release 1.1, a shorter and
-lower-power clock tree, is built and passes sign-off but is not released,
-since its worst hold slack (3.3 ps at FF) is under the 5 ps that 1.0 keeps
-(see Release 1.1, not released).
+**State: signed off and released as 1.1.** Release 1.1 keeps release 1.0's
+RTL (commit c5a4050), outline, macro places, pins, constraints and locked
+limits, and has new clock trees: `core_clk` reaches its registers 328.3 ps
+after the pin at SS (1.0: 479.7 ps), at 7.55 mW of clock power (10.56 mW).
+Its build is run eco-11: route-11's databases up to the routed one (a clean
+build at twelve threads) and the ECO stage of commit 445eb42.
+`make signoff RECORD=--record` on that build printed SIGNOFF PASS (29 checks
+passed): every check passes in both modes at every corner, with setup
++7.7 ps at SS and hold +7.1 ps at FF, and runs/signoff.csv is that run's
+record (commit bd6abad). `signoff run --release` on the same build printed
+SIGNOFF PASS with 30 checks passed and every recorded figure equal to
+runs/signoff.csv. The project's own checks pass on the same final netlist
+and database, and each is seen to fail on its bad input. The committed views
+are eco-11's (commit cf427ae). The record of the release is
+runs/release_1_1.rst. One target of the release stays open: hold repair on
+register and scan paths (5,191 buffers against at most 2,405; see Release 1.1).
+
+**Release 1.1** is the commit that adds its record, runs/release_1_1.rst;
+the repository keeps no tags. Against commit cf427ae, whose clean checkout
+builds it, that commit and bd6abad change only documents and the sign-off
+record. Release 1.1 is rebuilt by `make signoff` from an empty `build/` at
+the default of twelve threads. A clean build of commit cf427ae repeats
+route-11's databases byte for byte up to global route; its later stages are
+in runs/release_1_1.rst.
 
 **Release 1.0** is commit c9782a0. Its RTL, flow, constraints
 and sign-off configuration are those of commit fe596b1, and its views those
-of commit cef0dee. `signoff run --release` on route-8's build, from a
-checkout of commit 34c14e0, printed SIGNOFF PASS with 30 checks passed,
-the outline goals met and every recorded figure equal to runs/signoff.csv
-(runs/release_1_0.rst). Commit c9782a0 adds only documents to 34c14e0.
-Two flow commits followed the release. Commit e745176 makes the platform's
-synthesis run once under a parallel make, and its netlist is the release's
-byte for byte. Commit e3e77c2 corrects the ECO stage's summary lines, and the
-stage rerun on route-8's routed database gave the release's swap list byte
-for byte. Release 1.0 is rebuilt by `git checkout c9782a0` and `make signoff
-THREADS=12` from an empty `build/`; that commit's Makefile defaults to eight
-threads, while the release was built at twelve. The figures of the table
-under Targets and results are release 1.0's.
+of commit cef0dee, kept unchanged in `views/release_1_0`. `signoff run
+--release` on route-8's build, from a checkout of commit 34c14e0, printed
+SIGNOFF PASS with 30 checks passed, the outline goals met and every recorded
+figure equal to runs/signoff.csv as it stood then (runs/release_1_0.rst).
+Commit c9782a0 adds only documents to 34c14e0. Release 1.0 is rebuilt by
+`git checkout c9782a0` and `make signoff THREADS=12` from an empty `build/`;
+that commit's Makefile defaults to eight threads, while the release was built
+at twelve. The figures of the table under Targets and results are release
+1.0's; release 1.1's are in the table under Release 1.1.
 
 The flow repeats exactly only at a fixed thread count, so the Makefile's
 default, `THREADS ?= 12`, is the count that the releases are built at.
 
 Open items, none of them judged by sign-off:
 
+- Hold repair on register and scan paths, a target of release 1.1, is 5,191
+  buffers against at most 2,405 (see Release 1.1).
+- Hold cells on the output net of some port registers cost the `vel_*`
+  outputs setup: 31.9 ps on release 1.1's models at SS (1.0: 122.4 ps), and
+  76.5 ps on `vel_mask[0]` with the block's constraints, within the budget;
+  the hold stage does not keep its cells off a net that also drives a port
+  (runs/release_1_1.rst).
 - The block has about 114,000 cells against the estimate of 50,000 (see below).
 - Two of the three mutant survivors are caught only by unit tests, not by the
   top-level bench (runs/source_checks.rst).
 - Timing and power at the SRAM macros are estimates, since their views are
   typical only.
 
-## Release 1.1, not released
+## Release 1.1
 
 Release 1.1 keeps the RTL, outline, macro places, pins, constraints and
 locked limits of 1.0, and rebuilds the clock trees for a shorter insertion
@@ -83,50 +99,46 @@ copies. The work:
 - run route-11 (runs/route_11.rst): `make signoff RECORD=--record` at twelve
   threads on the flow of commit fcbf2a7 (started on a clean checkout of
   a2db7e7 and moved to fcbf2a7 before the tree stage, whose inputs alone
-  differ), 3 hours 15 minutes to GDS, with SIGNOFF PASS (29 checks passed).
-  Its views are committed (commit ab055de) and runs/signoff.csv is its record.
+  differ), 3 hours 15 minutes to GDS, with SIGNOFF PASS (29 checks passed),
+  but hold +3.3 ps at FF on one scan link, since its ECO had read the
+  parasitics once for two corners and timed the fast corner without wires;
+- the ECO stage reads its parasitics once for each corner, commit 445eb42;
+- run eco-11, the release build (runs/release_1_1.rst): that ECO stage and
+  the stages after it on route-11's routed database, its views (commit
+  cf427ae), `make signoff RECORD=--record` (commit bd6abad) and `signoff run
+  --release`, each with SIGNOFF PASS.
 
-Route-11 meets the clock, power, SLVT, hold-repair-in-all and static-drop
-aims, and its drop is now below release 1.0's on both rails. Its worst hold
-slack, 3.3 ps at FF in both modes on one scan link (a register's output
-straight to the scan input of the next register in its chain, clocked 16.0 ps
-later at FF once the common path's pessimism is taken out), is under the 5 ps
-that 1.0 kept. So 1.1 is not released, and 1.0 stays the release.
+Figures of 1.1 are eco-11's sign-off (report.json) and own checks. Eco-11
+has route-11's cells and wires, so the figures that the ECO's flavor swaps
+do not move (clock arrival, drop, skew, wire length) equal route-11's.
 
-The ECO stage of route-11 timed the fast corner without wires, since it read
-its parasitics once for two corners, and so printed +7.1 ps of hold where the
-database had +3.3 ps. It now reads them for each corner. Run eco-11, that
-stage again on route-11's routed database, reads +7.1 ps of hold at FF in
-both modes and +7.7 ps of setup in sign-off's slack check, with 62 RVT swaps
-(runs/route_11.rst, Run eco-11). Only the slack check was run on it, so
-route-11 stays the recorded build: runs/signoff.csv and the committed views
-are route-11's, while `make signoff` on this branch builds route-11's
-databases up to the routed one and then eco-11's ECO, whose sign-off
-`--record` and `--release` runs are still to do.
-
-| Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 candidate (route-11, commit fcbf2a7) | Run | State |
+| Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 (eco-11, flow 445eb42) | Run | State |
 |---|---|---|---|---|---|
-| `core_clk` mean clock arrival at SS | 479.7 ps | at most 360 ps | 328.3 ps (212.5 ps at FF) | route-11, sign-off | met |
-| `ring_clk` mean clock arrival at SS | 352.1 ps | not above 1.0 | 290.1 ps (192.7 ps at FF) | route-11, sign-off | met |
-| Clock network power at the workload | 10.56 mW | at most 8.0 mW | 7.55 mW | route-11, sign-off | met |
-| Total power at the workload | 70.35 mW | below 1.0 | 67.09 mW (logic 24.09 mW: clock 7.55, registers 11.20, combinational 5.33) | route-11, sign-off | met |
-| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,191 (3,425 and 1,766), 151 RVT swaps | route-11, `make clock-report` | open: set by the 15 ps margin that the step to routed wires asks for, not by the tree; 3,944 with HB4xp67 at 40 ps of setup (runs/route_9.rst) |
-| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,151 cells (521.3 um2) and 166 RVT swaps | route-11, `make clock-report`, ECO stage | met |
-| SLVT cells | 3,753 | not above 1.0 | 2,910 | route-11, `make check-floorplan` | met |
-| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | VDD 0.68%, VSS 0.73% (route-10: 1.12%, 1.03%) | route-11, sign-off | met |
-| Port registers from the mean, SS | 33.8 ps | at most 47.05 ps | 22.2 ps | route-11, sign-off | held |
-| Clock-pin slew at TT | 50.3 ps | at most 60 ps | 49.8 ps | route-11, sign-off | held |
-| Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 63.0 / 56.8 ps | route-11, `make clock-report` | held |
-| Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +7.7 ps | route-11, sign-off | held |
-| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +3.3 ps at FF, func and shift (route-10: +4.5 ps); eco-11: +7.1 ps | route-11, sign-off; eco-11, sign-off's slack check alone | open: route-11 is 1.7 ps short on one scan link, since its ECO timed the fast corner without wires; eco-11 reads +7.1 ps, without a whole sign-off yet (runs/route_11.rst) |
-| Routing, DRC, LVS | clean | clean | clean, 0 violations, 920,977 um | route-11, sign-off | held |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` not run | route-11 | held |
+| `core_clk` mean clock arrival at SS | 479.7 ps | at most 360 ps | 328.3 ps (212.5 ps at FF) | eco-11, sign-off | met |
+| `ring_clk` mean clock arrival at SS | 352.1 ps | not above 1.0 | 290.1 ps (192.7 ps at FF) | eco-11, sign-off | met |
+| Clock network power at the workload | 10.56 mW | at most 8.0 mW | 7.55 mW | eco-11, sign-off | met |
+| Total power at the workload | 70.35 mW | below 1.0 | 67.09 mW (logic 24.09 mW: clock 7.55, registers 11.20, combinational 5.33) | eco-11, sign-off | met |
+| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,191 buffers (3,425 and 1,766), 52 RVT swaps | eco-11, `make clock-report` | open after three attempts: set by the 15 ps margin that the step to routed wires asks for, not by the tree; best 3,944 with HB4xp67 at 40 ps of setup (runs/route_9.rst) |
+| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,151 cells (521.3 um2) and 62 RVT swaps | eco-11, `make clock-report`, ECO stage | met |
+| SLVT cells | 3,753 | not above 1.0 | 2,910 (2.4% of 119,089) | eco-11, `make check-floorplan` | met |
+| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | VDD 0.68%, VSS 0.73% (route-10: 1.12%, 1.03%) | eco-11, sign-off | met |
+| Port registers from the mean, SS | 33.8 ps | at most 47.05 ps | 22.2 ps | eco-11, sign-off | held |
+| Clock-pin slew at TT | 50.3 ps | at most 60 ps | 49.8 ps | eco-11, sign-off | held |
+| Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 63.0 / 56.8 ps | eco-11, `make clock-report` | held |
+| Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +7.7 ps at SS, func | eco-11, sign-off | held |
+| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +7.1 ps at FF, func and shift (route-11: +3.3 ps) | eco-11, sign-off | held |
+| Routing, DRC, LVS | clean | clean | clean, 0 violations, 920,977 um | eco-11 (route-11's wires), sign-off | held |
+| Layers | signals M1 to M7 | M1 to M7 | signal wires on M2 to M7, none above M7 | eco-11, `make check-floorplan` | held |
+| Histogram file | 4,070 cells, 601.9 um2, +263.7 ps | reported | 4,091 cells (714 registers), 603.5 um2, +260.9 ps | eco-11, `make hist-report` | reported |
+| Scan | eight chains, shift passes | eight chains | 2,440 to 2,445 flops a chain, shift passes on all eight in the final netlist | eco-11, `make scan-shift` | held |
+| Hand-off views | LEF, Liberty at SS and FF | 1.0's outline, pins and supply pins | the LEF equals 1.0's byte for byte; both models new; the integration check passes and fails on its broken views | eco-11, `make views integration-check` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `--record`: SIGNOFF PASS, 29 passed; `--release`: SIGNOFF PASS, 30 passed, goals and record passing | eco-11 | signed off, released |
 
-The views of route-11 keep 1.0's abstract byte for byte, and the integration
+The views of 1.1 keep 1.0's abstract byte for byte, and the integration
 check passes on them. They move the clock interface: at 1.0's insertion the
-A-scan inputs and `vel_ready` read -72.1 and -62.3 ps of setup at SS, so a top
-must rebalance to them (doc/integration.rst, Change of the clock interface
-from release 1.0).
+A-scan inputs and `vel_ready` read -72.1 and -62.3 ps of setup at SS, and the
+ring outputs -5.4 ps of hold at FF, so a top must rebalance to them
+(doc/integration.rst, Change of the clock interface from release 1.0).
 
 The block is flat, so sign-off's own timing is its flat timing.
 
@@ -162,9 +174,9 @@ database.
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-8, source checks | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
 | Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee), and kept in views/release_1_0 since the 1.1 candidates' views (route-10's, now route-11's) took their place in views/; sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee), and kept in views/release_1_0 since release 1.1's views (eco-11's, commit cf427ae) took their place in views/; sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
 | CI | 20 minutes | on a clean clone with an empty HOME, alone on the machine: synthesis 6.7 minutes (one yosys run; a parallel make had run it twice, runs/ci_e745176.rst), floorplan to global placement 5.7 minutes without the timing-driven passes, the floorplan check and `--early` after it, beside the source checks (mutants 5.5 minutes) | ci-e745176 | `.ci/run` on a clean checkout of commit e745176 passed in 15.0 minutes (898 s); commit c9782a0 took 1,284 s | met |
-| Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
+| Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv, which release 1.1's record has since replaced); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
 
 The size is about 114,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
@@ -209,7 +221,7 @@ as installed on the build machine.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through global placement without its timing-driven passes, the floorplan and scan check on that legalized database (and its check on a bad floorplan), and `signoff run --early` on it |
-| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with an ECO stage on the routed database's own extraction that moves no wire: cells of setup paths within 5 ps of failing go to SLVT, cells of hold paths within 5 ps of failing go to RVT (the launching register and the data cells), and a fresh session applies the list |
+| `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with an ECO stage on the routed database's own extraction that moves no wire: cells of setup paths within 5 ps of failing go to SLVT, cells of hold paths within 7 ps of failing go to RVT (the launching register and the data cells), and a fresh session applies the list |
 | `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
 | `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
 | `make hist-report` | the histogram register file's cell area and the worst setup slack of its accumulate loop at SS |
