@@ -7,6 +7,9 @@ runs tree-1.1 to route-11, built by the flow of commit 445eb42. Its build is
 run eco-11: route-11's databases up to the routed one (runs/route_11.rst)
 and the ECO stage that reads its parasitics once for each corner. Its views
 are committed at commit cf427ae and its sign-off record at commit bd6abad.
+Release 1.1 is commit 095ff82, the commit that adds this record (the
+repository keeps no tags); against cf427ae it changes only documents and
+the sign-off record.
 
 This record holds three runs on that build: ``make signoff
 RECORD=--record``, the floorplan check and the layout picture beside it, and

@@ -37,10 +37,10 @@ are eco-11's (commit cf427ae). The record of the release is
 runs/release_1_1.rst. One target of the release stays open: hold repair on
 register and scan paths (5,191 buffers against at most 2,405; see Release 1.1).
 
-**Release 1.1** is the commit that adds its record, runs/release_1_1.rst;
-the repository keeps no tags. Against commit cf427ae, whose clean checkout
-builds it, that commit and bd6abad change only documents and the sign-off
-record. Release 1.1 is rebuilt by `make signoff` from an empty `build/` at
+**Release 1.1** is commit 095ff82, the commit that adds its record,
+runs/release_1_1.rst; the repository keeps no tags. Against commit cf427ae,
+whose views it carries, commits bd6abad and 095ff82 change only documents and
+the sign-off record. Release 1.1 is rebuilt by `make signoff` from an empty `build/` at
 the default of twelve threads. A clean build of commit cf427ae repeats
 route-11's databases byte for byte up to global route; its later stages are
 in runs/release_1_1.rst.
