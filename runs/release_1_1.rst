@@ -244,5 +244,28 @@ A clean build of commit cf427ae (``git clone`` into a new folder, an empty
 build folder, ``make`` at the default of twelve threads) ran beside the two
 sign-off runs above, to check that the flow repeats eco-11. Its synthesis
 netlist and its global, placed, tree, chain, hold and global-route
-databases equal route-11's byte for byte. Its detailed route, ECO and views were still running when this record was
-first committed.
+databases equal route-11's byte for byte. The make stopped after global
+route until the ``--release`` run had ended, so that detailed routing (peak
+42.6 GB) would not run beside sign-off, and then went on with ``make views``.
+Its results against eco-11's:
+
+===============================  =============================================
+File                             Against eco-11
+===============================  =============================================
+``route.odb``, ``route.def``     equal byte for byte
+``eco_swaps.txt``                equal byte for byte (2,905 SLVT, 62 RVT)
+``final.odb``, ``final.def``,    equal byte for byte
+``final.v``
+``final.gds``                    no difference in ``strmcmp`` (the stream
+                                 headers' dates differ)
+views: abstract, both models,    equal byte for byte, and equal to the
+netlist, both constraints        committed views
+views: both parasitics files     equal but for the date line
+===============================  =============================================
+
+So a clean checkout of cf427ae, and of the release commit, which adds only
+documents and the sign-off record to it, builds eco-11 at twelve threads,
+and the sign-off runs above stand for that build; they were not run again
+on it. From synthesis to GDS the build took 3 hours 56 minutes, with the two
+sign-off runs beside it and the ten-minute stop after global route (route-11
+alone: 3 hours 15 minutes).

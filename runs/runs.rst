@@ -75,6 +75,9 @@ eco-11      c5a4050, route-11's        ECO with parasitics for  +7.7      0     
 eco-11      c5a4050, flow 445eb42,     the same build: whole    +7.7      0           +7.1     0         0        not read           release_1_1.rst
 (release)   release 1.1                sign-off, --record and
                                        --release, views
+rebuild-    c5a4050, flow 445eb42,     clean build of cf427ae   +7.7      0           +7.1     0         0        not read           release_1_1.rst
+1.1         clean checkout of cf427ae  to GDS and views, equal
+                                       to eco-11 byte for byte
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``.

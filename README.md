@@ -41,9 +41,10 @@ register and scan paths (5,191 buffers against at most 2,405; see Release 1.1).
 runs/release_1_1.rst; the repository keeps no tags. Against commit cf427ae,
 whose views it carries, commits bd6abad and 095ff82 change only documents and
 the sign-off record. Release 1.1 is rebuilt by `make signoff` from an empty `build/` at
-the default of twelve threads. A clean build of commit cf427ae repeats
-route-11's databases byte for byte up to global route; its later stages are
-in runs/release_1_1.rst.
+the default of twelve threads. A clean build of commit cf427ae at twelve
+threads gave eco-11's routed and final databases, final netlist, abstract and
+both timing models byte for byte, and a stream without a difference in
+`strmcmp` (runs/release_1_1.rst, Clean rebuild).
 
 **Release 1.0** is commit c9782a0. Its RTL, flow, constraints
 and sign-off configuration are those of commit fe596b1, and its views those
