@@ -188,8 +188,14 @@ shows why on the worst port, ``vel_mask[0]``:
 
 Two hold cells (hold23986 and hold19488, 122.4 ps at SS) stand between the
 register's output and the port's inverter in 1.1, where release 1.0 had
-none; the second of them drives two loads, and which hold path they serve
-was not read. ``vel_valid`` has one (hold23528, 53.3 ps). The register's
+none. A further session on the same database (loads of each net, and
+``report_checks -through`` each hold cell at FF) shows what they serve:
+hold19488 drives the port's inverter and the scan input of
+``u_unwrapper/u_queue.head_entry[15][10]``, the next register of the chain,
+clocked 53 ps later at FF, and that scan link reads +21.3 ps of hold through
+both cells. ``vel_valid`` has one hold cell on its port's stem (hold23528,
+53.3 ps at SS), which serves the functional path into
+``u_engine_control/u_vessel_integrator.beat_valid`` (+38.2 ps at FF). The register's
 clock is 150 ps earlier in 1.1, so the model's clock-to-output arc shortens
 by only 60 ps (781.5 to 721.5 ps at 20 fF) while the middle of the models'
 tree range, against which the integration check clocks the outside
@@ -199,7 +205,9 @@ read 170.2 ps of setup on this port for route-8 and 76.5 ps for eco-11
 (sign-off's ``output_setup/func/SS`` on eco-11: 77.4 ps, the same path). The
 budget is met either way; a hold cell on the
 common stem of a register that drives a port costs that port's setup, and
-the hold stage does not keep its cells off such stems.
+the hold stage does not keep its cells off such stems. Hold cells on the
+scan input's own branch would leave the port's path as release 1.0 had it;
+that is not tried.
 
 Sign-off, --release
 -------------------

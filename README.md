@@ -68,8 +68,9 @@ Open items, none of them judged by sign-off:
 - Hold cells on the output net of some port registers cost the `vel_*`
   outputs setup: 31.9 ps on release 1.1's models at SS (1.0: 122.4 ps), and
   76.5 ps on `vel_mask[0]` with the block's constraints, within the budget;
-  the hold stage does not keep its cells off a net that also drives a port
-  (runs/release_1_1.rst).
+  on `vel_mask[0]` two hold cells that serve a scan link stand on the
+  register's output net ahead of the port, since the hold stage does not
+  keep its cells off a net that also drives a port (runs/release_1_1.rst).
 - The block has about 114,000 cells against the estimate of 50,000 (see below).
 - Two of the three mutant survivors are caught only by unit tests, not by the
   top-level bench (runs/source_checks.rst).
