@@ -228,9 +228,9 @@ early: $(CHECK_ODB)
 RECORD ?=
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.spef views
 	signoff run signoff/doppler_engine.toml -D flow=$(FLOW_BUILD) $(RECORD)
-	$(MAKE) hist-report scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-bad-registers \
+	$(MAKE) hist-report check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-bad-registers \
 	  mutant-proofs mutant-proofs-bad clock-report clock-report-bad integration-check integration-check-bad integration-check-bad-lef \
-	  HIST_STAGE=final SCAN_NETLIST=$(FLOW_BUILD)/final.v CLOCK_ODB=$(FLOW_BUILD)/final.odb
+	  HIST_STAGE=final CHECK_ODB=$(FLOW_BUILD)/final.odb SCAN_NETLIST=$(FLOW_BUILD)/final.v CLOCK_ODB=$(FLOW_BUILD)/final.odb
 
 # the source checks run beside the flow, which holds the machine's other
 # cores from synthesis through global placement

@@ -17,40 +17,48 @@ module config_commit (
   reg  request;
   reg  commit_held;
   reg  resend;
-  reg  committed;
   wire acknowledge_at_ring;
 
-  // a commit written in the cycle that the held one starts is already covered
-  wire commit_wanted = commit_held | commit_write;
+  // a commit always waits a cycle in the held copy, which takes the set at
+  // its own write, so the committed copy can stay put while a transfer runs
   wire idle = (request == acknowledge_at_ring) & ~core_reset_at_ring;
-  wire start = idle & (commit_wanted | resend);
-  wire copy = start & commit_wanted;
+  wire start = idle & (commit_held | resend);
+  wire copy = start & commit_held;
 
   always @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b0;
       commit_held <= 1'b0;
       resend <= 1'b0;
-      committed <= 1'b0;
     end else begin
       if (start) begin
         request <= ~request;
       end
-      commit_held <= commit_wanted & ~start;
+      commit_held <= commit_write | (commit_held & ~start);
       // a core reset cleared the pending copy, so the committed set goes again
-      if (core_reset_at_ring & committed) begin
+      if (core_reset_at_ring) begin
         resend <= 1'b1;
       end else if (start) begin
         resend <= 1'b0;
       end
-      if (copy) begin
-        committed <= 1'b1;
-      end
     end
   end
 
-  // committed copy
-  wire committed_clk;
+  // held and committed copies
+  reg  [903:0] held_set;
+  wire         held_clk;
+  wire         committed_clk;
+
+  clock_gate u_held_gate (
+    .clk(ring_clk),
+    .enable(commit_write | ring_rst),
+    .test_enable(scan_enable),
+    .gated_clk(held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    held_set <= config_set;
+  end
 
   clock_gate u_committed_gate (
     .clk(ring_clk),
@@ -60,7 +68,7 @@ module config_commit (
   );
 
   always @(posedge committed_clk) begin
-    committed_set <= config_set;
+    committed_set <= held_set;
   end
 
   assign commit_busy = (request != acknowledge_at_ring) | commit_held | resend;

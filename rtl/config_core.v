@@ -2,6 +2,7 @@ module config_core (
   input  wire         core_clk,
   input  wire         core_rst,
   input  wire         scan_enable,
+  input  wire         ring_reset_at_core,
   input  wire         load_pending,
   input  wire [903:0] committed_set,
   input  wire         bscan_entry,
@@ -51,6 +52,19 @@ module config_core (
     entry_set <= pending_set;
   end
 
+  // after a core reset the pending copy holds the reset values until the
+  // ring sends the committed set again, or until a ring reset makes the reset
+  // values the committed set
+  reg set_wait;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      set_wait <= 1'b1;
+    end else if (load_pending | ring_reset_at_core) begin
+      set_wait <= 1'b0;
+    end
+  end
+
   // entry waits until both consumers have taken the entry copy
   reg floor_wait;
   reg integrator_wait;
@@ -72,7 +86,7 @@ module config_core (
     end
   end
 
-  assign entry_ok = ~(floor_wait | integrator_wait);
+  assign entry_ok = ~(set_wait | floor_wait | integrator_wait);
   assign entry_floor = entry_set[2:0];
   assign entry_count = entry_set[7:3];
   assign entry_spans = entry_set[903:8];

@@ -117,6 +117,7 @@ module engine_control (
     .core_clk(core_clk),
     .core_rst(core_rst),
     .scan_enable(scan_enable),
+    .ring_reset_at_core(ring_reset_at_core),
     .load_pending(load_pending),
     .committed_set(committed_set),
     .bscan_entry(bscan_entry),

@@ -17,8 +17,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the fakeram macros have a typical view only, so they carry twice the margin
+# the fakeram macros have a typical view only, so they carry twice the
+# margin. A check's early derate scales its hold time, so it is above 1 to
+# lengthen the hold check as the late one lengthens setup
 set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_2048x39}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_check $macros
+set_timing_derate -early 1.10 -cell_check $macros
