@@ -16,25 +16,30 @@ module config_commit (
   // ring side
   reg  request;
   reg  commit_held;
+  reg  start_wanted;
   reg  resend;
   wire acknowledge_at_ring;
 
-  // a commit always waits a cycle in the held copy, which takes the set at
-  // its own write, so the committed copy can stay put while a transfer runs
-  wire idle = (request == acknowledge_at_ring) & ~core_reset_at_ring;
-  wire start = idle & (commit_held | resend);
-  wire copy = start & commit_held;
+  // a COMMIT copies the set at its write unless a transfer is in flight, and
+  // then as soon as that transfer ends, also during a core reset; only the
+  // request waits for the core. At the rated clocks a transfer ends within
+  // three ring_clk edges, before the next write frame can land
+  wire in_flight = request != acknowledge_at_ring;
+  wire copy = (commit_write | commit_held) & ~in_flight;
+  wire start = ~in_flight & ~core_reset_at_ring & (copy | start_wanted | resend);
 
   always @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b0;
       commit_held <= 1'b0;
+      start_wanted <= 1'b0;
       resend <= 1'b0;
     end else begin
       if (start) begin
         request <= ~request;
       end
-      commit_held <= commit_write | (commit_held & ~start);
+      commit_held <= (commit_write | commit_held) & in_flight;
+      start_wanted <= (copy | start_wanted) & ~start;
       // a core reset cleared the pending copy, so the committed set goes again
       if (core_reset_at_ring) begin
         resend <= 1'b1;
@@ -44,21 +49,8 @@ module config_commit (
     end
   end
 
-  // held and committed copies
-  reg  [903:0] held_set;
-  wire         held_clk;
-  wire         committed_clk;
-
-  clock_gate u_held_gate (
-    .clk(ring_clk),
-    .enable(commit_write | ring_rst),
-    .test_enable(scan_enable),
-    .gated_clk(held_clk)
-  );
-
-  always @(posedge held_clk) begin
-    held_set <= config_set;
-  end
+  // committed copy
+  wire committed_clk;
 
   clock_gate u_committed_gate (
     .clk(ring_clk),
@@ -68,10 +60,10 @@ module config_commit (
   );
 
   always @(posedge committed_clk) begin
-    committed_set <= held_set;
+    committed_set <= config_set;
   end
 
-  assign commit_busy = (request != acknowledge_at_ring) | commit_held | resend;
+  assign commit_busy = in_flight | commit_held | start_wanted | resend;
 
   // core side, where the acknowledge follows the request and loads only outside reset
   wire request_at_core;
