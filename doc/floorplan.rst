@@ -84,23 +84,41 @@ Clocks
 
 ``core_clk`` (941 ps in func, 10 ns in shift) and ``ring_clk`` (10 ns) are
 asynchronous. Each unit gates its own clock through the kit's integrated clock
-gate behind ``clock_gate``; the gates are open in reset and ``scan_enable`` drives
-their test enables. The tree is built after placement, with the macros' clock
-pins hung on the register tree.
+gate behind ``clock_gate``. The gates are open in reset, and ``scan_enable``
+drives their test enables.
 
-Before the tree is built, each clock gate is moved to the centre of the
-registers that it drives. Leaf clusters hold at most 12 sinks within 20 um, to
-keep the clock slew at the registers under 60 ps at TT. The builder balances
-the gated branches against the free one only coarsely, so after the tree a
-leaf whose sinks lie far apart is split into groups of four behind a buffer
-each, and delay buffers (BUFx2, about 18 ps each at SS) go ahead of each early
-clock gate and then ahead of each early leaf driver, until every leaf lies
-within 44 ps under the latest 99.5% of sinks at SS. A macro's leaf is not
-split, since a buffer of its own puts the macro's clock about 60 ps after its
-port registers. Then each port register whose arrival lies more than 2.5% of the period from the mean
-arrival at all registers is moved to a leaf of the same gated branch within
-40 um whose arrival is nearer the mean, since the port budgets count from that
-mean.
+The tree is built after placement. Each clock gate is first moved to the
+centre of the registers that it drives, so that its branch starts among its
+sinks. The macros' clock pins are taken off the clock before the builder runs,
+since it would give them a tree of their own that arrives well before the port
+registers beside them. The builder puts a BUFx24 at the root and BUFx12f in the
+tree, with tree buffers 100 um apart, and gathers the registers into leaf
+clusters of up to 30 sinks within 40 um, each behind a BUFx16f. It adds no
+dummy loads, which would only burn clock power.
+
+Each macro then gets a leaf buffer of its own, a BUFx16f beside its clock pin,
+fed from the net that feeds the leaf of its wrapper's port register nearest
+the pin, so that the macro is clocked with that register. On a shared leaf the
+macro's 25 fF pin at the end of a long wire takes the leaf's slew up to about
+90 ps at SS. Every tree buffer is then sized to its load, the macro pins
+included: BUFx12f below 25 fF, BUFx16f below 45 fF and BUFx24 above. BUFx12f is
+faster than BUFx24 on a small net and takes a fifth of its power.
+
+Every tree buffer and clock gate is put at least 6 um from the ends of its row
+before legalizing, or at the middle of a row segment too short for that. At a
+row end the followpin rails are fed from one side only, and the gap puts an M5
+strap between the cell and the end. The legalizer can shift a few cells back
+towards an end, and the stage reports how many.
+
+The builder balances the gated branches against the free one only coarsely.
+A leaf whose clock-pin slew exceeds 65 ps at SS (about 50 ps at TT, against the
+limit of 60 ps) is split into groups of at most four sinks behind a BUFx4 each.
+Delay buffers (BUFx2, about 18 ps each at SS) go ahead of each early clock gate
+and then ahead of each early leaf driver, until every leaf lies within 44 ps
+under the latest 99.5% of sinks at SS. Last, each port register whose arrival
+lies more than 2.5% of the period from the mean arrival at all registers is
+moved to a leaf of the same gated branch within 40 um whose arrival is nearer
+the mean, since the port budgets count from that mean.
 
 Timing budget
 -------------

@@ -43,9 +43,10 @@ edge where both are high, valid does not wait for ready, and the data holds whil
 valid is high and ready is low. No port accepts a transfer while its domain is in
 reset.
 
-``ascan_ready`` stays high within an A-scan. When and for how long it is low
-between A-scans, and which B-scan lengths never hold it at the line rate, are
-given in the specification under Input stream, Flow control.
+``ascan_ready`` stays high within an A-scan, except after an early
+``ascan_first``. When and for how long it is low between A-scans, and which
+B-scan lengths never hold it at the line rate, are given in the specification
+under Input stream, Flow control.
 
 Register ring
 -------------
@@ -53,7 +54,8 @@ Register ring
 The ring carries 16-bit words at ring_clk, with no back-pressure. A frame is two
 valid words, a header and a data word. ``ring_in_valid`` may be low between frames
 and between the two words of a frame. After a ring reset the first valid word is a
-header.
+header. It comes at least three ring_clk periods after ``ring_reset_n`` rises,
+and an earlier word may be dropped.
 
 =======  ===============================================
 Bits     Header field
@@ -67,9 +69,11 @@ The engine is node 1. Every word goes out on ``ring_out_*`` exactly two ring_clk
 cycles after it came in. A write or read frame for node 1 is changed on its way
 through: a write updates the register and leaves as a write acknowledge with its
 data unchanged, and a read leaves as a read response whose data word is the
-register's value. Every other frame, and every response or acknowledge, passes
-unchanged. A write to a read-only or unused address, and a read of an unused
-address, is acknowledged or answered with data 0 and changes nothing.
+register's value. The acknowledge or response keeps the node and address of the
+header, and only op changes. Every other frame, and every response or
+acknowledge, passes unchanged. A write to a read-only or unused address, and a
+read of an unused address, is acknowledged or answered with data 0 and changes
+nothing.
 
 Registers
 ---------
@@ -96,6 +100,8 @@ Address        Name                  Access  Reset       Description
 0x81 + 2i      FLOW_LOW[i]           R       0           bits 15:0 of flow[i]
 =============  ====================  ======  ==========  =================================================
 
-Writable registers read back the value written, with unused bits 0. The
-published registers (0x03 to 0x07 and the flow table) change together, in one
-ring_clk cycle, when a flow table arrives from the core.
+Bit 0 of ``COMMIT`` reads 1 while a commit is held or in flight, and from a core
+reset until the committed set has been sent to the core again, which follows
+every core reset. Writable registers read back the value written, with unused
+bits 0. The published registers (0x03 to 0x07 and the flow table) change
+together, in one ring_clk cycle, when a flow table arrives from the core.

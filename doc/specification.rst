@@ -154,7 +154,8 @@ floor *F* (register ``QUALITY_FLOOR``) excludes every pixel of quality below *F*
 lists, one a quality level. The queue holds at most 2,048 entries. A push that
 finds 2,048 entries live is dropped: the pixel stays unqueued, may be reached
 again from another neighbour, and the drop is counted (``QUEUE_DROPS``) and
-recorded in a sticky status bit.
+recorded in a sticky status bit. A dropped push is not counted in
+``CLAMP_COUNT``, even where its turn count would have been clamped.
 
 *Push.* Pushing pixel *q* with value *U* marks it queued at once (stores
 {1, k, phase} with U = 4096k + phase) and appends the entry to the list of its
@@ -237,7 +238,11 @@ each span's result is
 with the factor an unsigned 2.14 value and an arithmetic shift, so the product
 is rounded half up. Spans at or above ``SPAN_COUNT`` give 0. The sixteen results
 form the flow table of the B-scan, which is published to the ring registers and
-raises ``irq``. B-scan columns above 4,095 take column number 4,095 for the span
+raises ``irq``. A B-scan without a column gives no output beat and no flow
+table, and ``FLOW_SEQUENCE`` does not count it. The published registers change
+and ``irq`` is raised at most 30 ring_clk cycles (300 ns) after the B-scan's last
+output beat is taken, or after the previous table's publication where that
+comes later. B-scan columns above 4,095 take column number 4,095 for the span
 comparison.
 
 Configuration
@@ -247,15 +252,18 @@ Configuration registers live in the ring domain. A write to ``COMMIT`` copies th
 whole set into a committed copy in the ring domain, and one toggle handshake
 moves it into the core's pending copy. Ring writes are accepted at full rate
 while the handshake runs, and change only the writable copy. A ``COMMIT`` write
-while a commit is in flight is held and started when the first completes; further
-writes meanwhile add nothing.
+while a commit is in flight is held and started when the first completes. Every
+``COMMIT`` commits the registers as they stand at its own write, also when it is
+held or written during a core reset, and replaces the set of a held ``COMMIT``
+that has not started.
 
-A B-scan uses one setting throughout. When a B-scan's first A-scan is accepted,
-the core copies its pending copy into an entry copy. The unwrapper takes its
-floor from the entry copy when the B-scan's first tile starts to unwrap, and the
-vessel integrator takes its spans and factors when that tile's first beat is
-output. The first A-scan of the next B-scan waits (``ascan_ready`` low) until
-both have taken the entry copy, or until the B-scan has ended without a column.
+A B-scan uses one setting throughout. When a B-scan's first A-scan is admitted,
+at the end of its entry-copy wait, the core copies its pending copy into an
+entry copy. The unwrapper takes its floor from the entry copy when the B-scan's
+first tile starts to unwrap, and the vessel integrator takes its spans and
+factors when that tile's first beat is output. The first A-scan of the next
+B-scan waits (``ascan_ready`` low) until both have taken the entry copy, or
+until the B-scan has ended without a column.
 
 Input stream
 ------------
@@ -270,26 +278,28 @@ before the new A-scan waits for admission, because its last tile and its
 
 Malformed input is handled as follows:
 
-==========================================  ============================================================
-Case                                        Outcome
-==========================================  ============================================================
-``ascan_first`` before beat 512             The current A-scan is completed with zero samples while
-                                            ``ascan_ready`` is low, then the new beat starts an A-scan.
-                                            Counted in ``INPUT_ERRORS``.
-Beat without ``ascan_first`` after beat     Accepted and discarded. Counted once an A-scan.
-511, or before any A-scan
-Offset above 768                            Taken as 768.
-First beat after a core reset               Beats are accepted and discarded until one has both
-                                            ``ascan_first`` and ``ascan_bscan_start``. Not counted.
-==========================================  ============================================================
+===========================================  ============================================================
+Case                                         Outcome
+===========================================  ============================================================
+``ascan_first`` before beat 512              The new first beat is taken. ``ascan_ready`` is then low
+                                             before its beat 1 while the current A-scan is completed with
+                                             zero samples and flushed, and for any wait that the new
+                                             A-scan would have had at its beat 0. Counted in
+                                             ``INPUT_ERRORS``.
+Beat without ``ascan_first`` after beat 511  Accepted and discarded. Counted once an A-scan.
+Offset above 768                             Taken as 768.
+First beat after a core reset                Beats are accepted and discarded until one has both
+                                             ``ascan_first`` and ``ascan_bscan_start``. Not counted.
+===========================================  ============================================================
 
 Flow control
 ~~~~~~~~~~~~
 
-Within an A-scan ``ascan_ready`` stays high, so the lanes take two samples a
-cycle. Between A-scans it is low for the causes below. The longest times hold
-with ``vel_ready`` high, and every cycle in which an output beat waits for
-``vel_ready`` can lengthen them by a cycle.
+Within an A-scan ``ascan_ready`` stays high, except after an early
+``ascan_first``, so the lanes take two samples a cycle. Between A-scans it is
+low for the causes below. The longest times hold with ``vel_ready`` high, and
+every cycle in which an output beat waits for ``vel_ready`` can lengthen them
+by a cycle.
 
 ==================  ==================================================  ================
 Cause               Low                                                 Longest
@@ -297,8 +307,9 @@ Cause               Low                                                 Longest
 Flush               from the cycle after an A-scan's last beat, while   12 cycles
                     the lanes flush and the histogram is searched and
                     cleared
-Delay buffer full   before beat 0 of an A-scan of an open B-scan,       see below
-                    while all eight slots are reserved
+Delay buffer full   before beat 0 of an A-scan while a B-scan is open   see below
+                    and all eight slots are reserved, also when that
+                    A-scan starts a new B-scan
 Entry copy          from the cycle after beat 0 of a B-scan's first     14,000 cycles at
                     A-scan until at most 8 cycles after the previous    the line rate,
                     B-scan's first output beat is taken, or until that  28,000 cycles
@@ -364,13 +375,16 @@ A core reset alone clears every core register, the histogram and the queue
 lists, and drops all A-scans, tiles and output beats in flight. ``ascan_ready`` and
 ``vel_valid`` are low during it. The ring's registers keep their values, and
 after the core reset ends the ring domain sends the committed set again. Input
-resumes at the next beat with ``ascan_first`` and ``ascan_bscan_start``.
+resumes at the next beat with ``ascan_first`` and ``ascan_bscan_start``. A core
+reset also clears ``irq``, and the last published table stays readable.
 
 A ring reset alone returns every ring register to its reset value and stops the
-ring output. The core keeps its pending, entry and working copies and goes on
-processing. Handshakes in either direction realign while either domain is in
-reset, and no transfer is made or lost because of the toggle's level. A flow
-table completed while the ring domain is in reset is dropped.
+ring output. ``irq`` keeps its level, so ``IRQ`` can read 1 while the published
+registers hold their reset values. The core keeps its pending, entry and
+working copies and goes on processing. Handshakes in either direction realign
+while either domain is in reset, and no transfer is made or lost because of the
+toggle's level. A flow table that completes during a ring reset, or whose
+transfer to the ring registers is under way when one starts, is dropped.
 
 Modes and scan
 --------------
