@@ -137,8 +137,16 @@ clamp_count         16      unwr.     saturating count
 
 ``entry_ok`` stays low from ``bscan_entry`` until both the unwrapper
 (``floor_loaded``) and the vessel integrator (first beat of the B-scan) have
-taken the entry copy, or ``bscan_empty``. The front end holds an A-scan with
+taken the entry copy, or ``bscan_empty``. After a core reset it also stays low
+until the pending copy has been loaded from the ring domain, or until a ring
+reset reaches the core. The front end holds an A-scan with
 ``ascan_bscan_start`` while ``entry_ok`` is low.
+
+The committed copy in the ring domain loads at the ``COMMIT`` write, or, where
+a transfer is in flight, on the edge after its acknowledge returns, which at
+the rated clocks is no later than the data word of the next write frame. Only
+the request toggle waits for a core reset to end, and every core reset raises
+a request of its own.
 
 Histogram
 ---------

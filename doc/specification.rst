@@ -314,6 +314,9 @@ Entry copy          from the cycle after beat 0 of a B-scan's first     14,000 c
                     A-scan until at most 8 cycles after the previous    the line rate,
                     B-scan's first output beat is taken, or until that  28,000 cycles
                     B-scan has ended without a column                   otherwise
+Set after reset     from the cycle after beat 0 of the first B-scan     50 ns after
+                    after a core reset until the committed set has      ``core_reset_n``
+                    arrived from the ring domain                        rises
 ==================  ==================================================  ================
 
 A slot is reserved when an A-scan that gives a column is admitted, and freed when
@@ -374,8 +377,13 @@ and the realignment of every handshake.
 A core reset alone clears every core register, the histogram and the queue
 lists, and drops all A-scans, tiles and output beats in flight. ``ascan_ready`` and
 ``vel_valid`` are low during it. The ring's registers keep their values, and
-after the core reset ends the ring domain sends the committed set again. Input
-resumes at the next beat with ``ascan_first`` and ``ascan_bscan_start``. A core
+after every core reset the ring domain sends the committed set again, which
+holds the reset values where no ``COMMIT`` has been made since the last ring
+reset. Input resumes at the next beat with ``ascan_first`` and
+``ascan_bscan_start``. The first A-scan of that B-scan waits in its entry-copy
+wait until the committed set has arrived, at most 50 ns after
+``core_reset_n`` rises, or until a ring reset has made the reset values the
+committed set. A core
 reset also clears ``irq``, and the last published table stays readable.
 
 A ring reset alone returns every ring register to its reset value and stops the
