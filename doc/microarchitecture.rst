@@ -59,7 +59,7 @@ px_code0, px_code1      4       magnitude codes
 px_offset               10      band offset of the A-scan, already limited to 768
 px_last                 1       with *k* = 511
 ascan_reserve           1       pulse when a phase-giving A-scan takes its first beat
-bscan_close             1       pulse when the open B-scan ends; after its last px_last
+bscan_close             1       pulse when an open B-scan with a column ends; after its last px_last
 slot_available          1       from bulk phase: a delay-buffer slot can be reserved
 ======================  ======  =================================================================
 
@@ -83,7 +83,8 @@ col_close           1       a marker with no data: the B-scan has ended
 ==================  ======  ==============================================================
 
 Columns come in A-scan order, 32 words each in order, and a close marker follows
-the last column of every B-scan (also one with no column).
+the last column of every B-scan. A B-scan without a column sends no close marker,
+so the cropper never sees one.
 
 Tile store and unwrapper
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,8 +118,7 @@ Tile store to control
 
 The control unit reads the output stream (``vel_*``) as the tile store drives it,
 with ``out_column`` (12 bits, the B-scan column of the beat, limited to 4,095)
-and ``out_depth_pair`` (7 bits, *d* of the beat). ``bscan_empty`` (pulse) marks a
-close marker that ended a B-scan with no column.
+and ``out_depth_pair`` (7 bits, *d* of the beat).
 
 Control and the other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +127,7 @@ Control and the other units
 Signal              Width   From      Meaning
 ==================  ======  ========  =====================================================
 bscan_entry         1       front     pulse: the first A-scan of a B-scan took its first beat
+bscan_empty         1       front     pulse: a B-scan of one A-scan ended by its own end flag
 entry_ok            1       control   a new B-scan may enter
 entry_floor         3       control   floor of the entry copy
 floor_loaded        1       unwr.     pulse: a first tile took entry_floor
@@ -138,7 +139,12 @@ clamp_count         16      unwr.     saturating count
 ``entry_ok`` stays low from ``bscan_entry`` until both the unwrapper
 (``floor_loaded``) and the vessel integrator (first beat of the B-scan) have
 taken the entry copy, or ``bscan_empty``. The front end holds an A-scan with
-``ascan_bscan_start`` while ``entry_ok`` is low.
+``ascan_bscan_start`` while ``entry_ok`` is low. A B-scan without a column has
+only one A-scan, and no close marker goes down the pipeline for it. The front
+end pulses ``bscan_empty`` during that A-scan's flush when it carries
+``ascan_bscan_end``, before the port reopens. When a new start ends it
+instead, the new A-scan enters in the cycle that its first beat is seen, since
+the wait still open is the empty B-scan's own.
 
 Histogram
 ---------

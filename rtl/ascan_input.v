@@ -20,6 +20,7 @@ module ascan_input (
   output reg  [9:0]  band_offset,
   output reg         ascan_reserve,
   output reg         bscan_entry,
+  output reg         bscan_empty,
   output reg  [15:0] input_errors
 );
 
@@ -34,9 +35,11 @@ module ascan_input (
   reg  [9:0] count;
   reg        ready;
   reg        bscan_open;
+  reg        bscan_void;
   reg        ascan_keep;
   reg        ascan_emit;
   reg        close_at_end;
+  reg        empty_at_end;
   reg        held;
   reg        stray_seen;
   reg        beat_zero;
@@ -79,7 +82,11 @@ module ascan_input (
   wire head_close = head & head_start & bscan_open;
   wire head_keep = head_start | bscan_open;
   wire head_emit = ~head_start & bscan_open;
-  wire admit = head & (head_start ? entry_ok : (~bscan_open | slot_available));
+
+  // a B-scan without a column sends no close marker. the entry wait that is
+  // still open is its own, so a new start that closes it enters at once.
+  wire void_close = head_close & bscan_void;
+  wire admit = head & (head_start ? (entry_ok | void_close) : (~bscan_open | slot_available));
 
   // beats inside an A-scan
   wire in_beats = (state == BEATS);
@@ -104,7 +111,7 @@ module ascan_input (
       beat_store <= (admit & head_keep) | ((beat | fill) & ascan_keep);
       beat_data_valid <= (admit & head_emit) | (stepped & ascan_emit);
       beat_pair_valid <= stepped & ascan_emit & paired;
-      beat_close <= head_close | (flush & close_at_end & (count[1:0] == 2'd3));
+      beat_close <= (head_close & ~bscan_void) | (flush & close_at_end & (count[1:0] == 2'd3));
     end
   end
 
@@ -121,9 +128,11 @@ module ascan_input (
       count <= 10'd0;
       ready <= 1'b1;
       bscan_open <= 1'b0;
+      bscan_void <= 1'b0;
       ascan_keep <= 1'b0;
       ascan_emit <= 1'b0;
       close_at_end <= 1'b0;
+      empty_at_end <= 1'b0;
       held <= 1'b0;
       stray_seen <= 1'b0;
     end else if (admit) begin
@@ -131,9 +140,11 @@ module ascan_input (
       count <= 10'd1;
       ready <= 1'b1;
       bscan_open <= head_keep & ~head_end;
+      bscan_void <= head_start;
       ascan_keep <= head_keep;
       ascan_emit <= head_emit;
-      close_at_end <= head_keep & head_end;
+      close_at_end <= head_emit & head_end;
+      empty_at_end <= head_start & head_end;
       held <= 1'b0;
       stray_seen <= 1'b0;
     end else if (head) begin
@@ -162,14 +173,16 @@ module ascan_input (
     end
   end
 
-  // admission pulses and the band offset
+  // admission pulses, the end of a B-scan without a column, and the band offset
   always @(posedge clk) begin
     if (core_rst) begin
       ascan_reserve <= 1'b0;
       bscan_entry <= 1'b0;
+      bscan_empty <= 1'b0;
     end else begin
       ascan_reserve <= admit & head_emit;
       bscan_entry <= admit & head_start;
+      bscan_empty <= flush & empty_at_end & (count[1:0] == 2'd3);
     end
   end
 

@@ -31,9 +31,7 @@ module band_cropper (
   output wire         launch_first,
   output wire [2:0]   launch_quality,
   output wire [3:0]   launch_column,
-  output wire [7:0]   launch_depth,
-
-  output reg          bscan_empty
+  output wire [7:0]   launch_depth
 );
 
   // pixels become {0, quality, phase}
@@ -69,7 +67,6 @@ module band_cropper (
   reg         held_completes;
   reg         held_settles;
   reg         held_init;
-  reg         held_empty;
   reg         held_discard;
 
   wire held_issue;
@@ -138,7 +135,7 @@ module band_cropper (
       if (next_close) begin
         entry_column <= 4'd0;
         entry_first <= 1'b1;
-        if (~entry_empty & ~entry_discard)
+        if (~entry_discard)
           entry_pair <= ~entry_pair;
       end else if (word_end) begin
         if (entry_dual) begin
@@ -177,7 +174,6 @@ module band_cropper (
     held_completes <= entry_dual & word_end;
     held_settles <= (entry_column == 4'd1) & (next_index == 5'd0) & ~entry_first;
     held_init <= entry_empty & (next_index == 5'd0);
-    held_empty <= entry_empty;
     held_discard <= entry_discard;
   end
 
@@ -200,7 +196,8 @@ module band_cropper (
       held_open <= held_load ? entry_open : still_open;
   end
 
-  wire       close_completes = ~held_empty & ~held_discard;
+  // every close follows a column, since a B-scan without one sends no close
+  wire       close_completes = ~held_discard;
 
   // a completion never waits. the tile before it has been launched by the time any
   // write of this tile's pair is allowed, and completions are 32 words apart or more.
@@ -221,13 +218,6 @@ module band_cropper (
   assign complete_last = held_close;
   assign settle_issue = (crop_grant & held_settles) | (close_issue & held_discard);
   assign settle_last = held_close;
-
-  always @(posedge clk) begin
-    if (core_rst)
-      bscan_empty <= 1'b0;
-    else
-      bscan_empty <= close_issue & held_empty;
-  end
 
   // first best pixel of the word
   wire [2:0] quality0 = held_data[14:12];

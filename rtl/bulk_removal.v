@@ -74,8 +74,9 @@ module bulk_removal #(
   end
 
   // output order of columns and close markers
-  // at most eight columns and two close markers wait at once, because a
-  // B-scan after an empty one is admitted only when that close has been taken.
+  // at most eight columns and two close markers wait at once. only a B-scan
+  // with a column sends a close, and it enters after the first tile of the
+  // last such B-scan has started, so every close older than that one is gone.
   reg [15:0] event_close;
   reg [3:0]  event_write;
   reg [3:0]  event_read;

@@ -68,6 +68,7 @@ module doppler_engine #(
   wire         ascan_reserve;
   wire         bscan_close;
   wire         bscan_entry;
+  wire         bscan_empty;
   wire         slot_available;
   wire         entry_ok;
   wire [2:0]   entry_floor;
@@ -97,7 +98,6 @@ module doppler_engine #(
 
   wire [11:0]  out_column;
   wire [6:0]   out_depth_pair;
-  wire         bscan_empty;
 
   // memory ports
   wire         line_buffer_request;
@@ -152,6 +152,7 @@ module doppler_engine #(
     .ascan_reserve(ascan_reserve),
     .bscan_close(bscan_close),
     .bscan_entry(bscan_entry),
+    .bscan_empty(bscan_empty),
     .input_errors(input_errors),
     .slot_available(slot_available),
     .entry_ok(entry_ok)
@@ -219,8 +220,7 @@ module doppler_engine #(
     .vel_first(vel_first),
     .vel_last(vel_last),
     .out_column(out_column),
-    .out_depth_pair(out_depth_pair),
-    .bscan_empty(bscan_empty)
+    .out_depth_pair(out_depth_pair)
   );
 
   unwrapper u_unwrapper (

@@ -25,6 +25,7 @@ module kasai_front (
   output wire         ascan_reserve,
   output reg          bscan_close,
   output wire         bscan_entry,
+  output wire         bscan_empty,
   output wire [15:0]  input_errors,
   input  wire         slot_available,
   input  wire         entry_ok
@@ -60,6 +61,7 @@ module kasai_front (
     .band_offset(band_offset),
     .ascan_reserve(ascan_reserve),
     .bscan_entry(bscan_entry),
+    .bscan_empty(bscan_empty),
     .input_errors(input_errors)
   );
 

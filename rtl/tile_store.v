@@ -36,8 +36,7 @@ module tile_store (
   output wire         vel_last,
 
   output wire [11:0]  out_column,
-  output wire [6:0]   out_depth_pair,
-  output wire         bscan_empty
+  output wire [6:0]   out_depth_pair
 );
 
   wire [4:0]   pair_limit0;
@@ -101,8 +100,7 @@ module tile_store (
     .launch_first(launch_first),
     .launch_quality(launch_quality),
     .launch_column(launch_column),
-    .launch_depth(launch_depth),
-    .bscan_empty(bscan_empty)
+    .launch_depth(launch_depth)
   );
 
   tile_sequencer u_sequencer (
