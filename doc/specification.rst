@@ -262,8 +262,8 @@ at the end of its entry-copy wait, the core copies its pending copy into an
 entry copy. The unwrapper takes its floor from the entry copy when the B-scan's
 first tile starts to unwrap, and the vessel integrator takes its spans and
 factors when that tile's first beat is output. The first A-scan of the next
-B-scan waits (``ascan_ready`` low) until both have taken the entry copy, or
-until the B-scan has ended without a column.
+B-scan waits (``ascan_ready`` low) until both have taken the entry copy. After a
+B-scan without a column it does not wait.
 
 Input stream
 ------------
@@ -274,7 +274,8 @@ An A-scan is 512 beats. The sideband (``ascan_offset``, ``ascan_bscan_start``,
 the last. A B-scan also ends when an A-scan with ``ascan_bscan_start`` arrives
 while it is open. That B-scan is closed as soon as the new first beat is seen,
 before the new A-scan waits for admission, because its last tile and its
-``vel_last`` wait for the close. A-scans outside a B-scan are accepted and discarded.
+``vel_last`` wait for the close. A B-scan without a column (a single A-scan)
+needs no close, and the new A-scan is admitted with that beat. A-scans outside a B-scan are accepted and discarded.
 
 Malformed input is handled as follows:
 
@@ -312,8 +313,8 @@ Delay buffer full   before beat 0 of an A-scan while a B-scan is open   see belo
                     A-scan starts a new B-scan
 Entry copy          from the cycle after beat 0 of a B-scan's first     14,000 cycles at
                     A-scan until at most 8 cycles after the previous    the line rate,
-                    B-scan's first output beat is taken, or until that  28,000 cycles
-                    B-scan has ended without a column                   otherwise
+                    B-scan's first output beat is taken, and none       28,000 cycles
+                    after a B-scan without a column                     otherwise
 Set after reset     from the cycle after beat 0 of the first B-scan     50 ns after
                     after a core reset until the committed set has      ``core_reset_n``
                     arrived from the ring domain                        rises
@@ -344,7 +345,7 @@ At the line rate, a sequence of B-scans of the following lengths never holds
 ========================  ==========================================================
 A-scans in the B-scan     Reason
 ========================  ==========================================================
-1                         No column, so the next B-scan waits only for the close.
+1                         No column, so the next B-scan does not wait.
 *N* >= 31 with            The first tile is output before the next B-scan starts, and
 (*N* - 3) mod 15 >= 4     the last tile has six columns or more.
 ========================  ==========================================================
