@@ -242,7 +242,7 @@ a refill is chosen without comparing slots. The write buffer is a ring of ten
 entries. Free slots form a list linked through the ``next`` field, with a count
 of never-used slots, so nothing is initialized at reset.
 
-A 12-line cache of tile words serves the neighbour checks. Words are fetched for
+A 14-line cache of tile words serves the neighbour checks. Words are fetched for
 the next two heads of the top level, for each pop's first push and for the next
 word down a column. The look-ahead is a register that steps on with a pop from the
 top level and takes a refill's entry as it lands. Each line holds an open bit for
@@ -255,6 +255,12 @@ again until it has been written.
 A push sets only the queued bit and keeps the quality bits; the turn count is
 written when the pixel is popped, from the value that its entry carries. The
 tile's final bank contents equal the specification's. When the flood ends, dirty
-words are written back and the resume scan runs. The scan also advances on idle
-bank cycles during the flood. The cycle trace of this structure is written by
-``model/unwrap_trace.py``.
+words are written back and the resume scan runs.
+
+The scan also runs behind the flood on idle bank cycles. While the resume
+position waits on an open pixel, this scan moves on to the later columns in turn
+and keeps, for each column, the first word that it has not yet seen closed. A
+pixel never opens again in a tile, so the resume scan starts each later column at
+that word. A count of the tile's pops ends the resume scan at once when every
+pixel of the tile has been popped, since no pixel can then be open. The cycle
+trace of this structure is written by ``model/unwrap_trace.py``.

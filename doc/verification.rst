@@ -77,8 +77,8 @@ each timed tile is also held to an exact count. A run prints ``INFO tile time``
 for every full tile that it times, and where the case folder holds
 ``tiles.hex`` (64-bit words: bits 63:48 the B-scan, 47:32 the tile in it, 31:0
 the cycles), every timed tile must match its word in order, and the number of
-timed tiles must equal the number of words. The counts are those of the frozen
-RTL. Workload runs from two other random start states under Verilator gave the
+timed tiles must equal the number of words. The counts are those of the RTL in
+the tree. Workload runs from two other random start states under Verilator gave the
 same counts. ``make tile-cycles`` builds the bench, runs the
 workload with ``+tiles=off`` and writes ``tests/cases/workload/tiles.hex`` with
 ``scripts/tile_cycles.py``. It must be run again, with a reason in runs/, after
@@ -89,7 +89,7 @@ so it cannot give these counts. Only the workload holds a ``tiles.hex``.
 ===========  ======  ======  ======  ======  ======  ======
 Workload     B0 T0   B0 T1   B1 T0   B1 T1   B2 T0   B2 T1
 ===========  ======  ======  ======  ======  ======  ======
-Tile cycles  12,732  10,193  11,713  9,868   13,251  10,360
+Tile cycles  11,872  9,898   11,294  9,635   12,241  10,066
 ===========  ======  ======  ======  ======  ======  ======
 
 Flow control

@@ -11,7 +11,7 @@ BAND = 256
 WORDS = 32
 LEVELS = 8
 QUEUE_ENTRIES = 2048
-LINES = 12
+LINES = 14
 HINTS = 2
 PUSH_HINT_DELAY = 1
 STREAM_HINT_DELAY = 2
@@ -155,6 +155,9 @@ class Unwrapper:
         self.scan_issue = 0
         self.scan_found = False
         self.background_pending = False
+        self.background_column = 0
+        self.column_word = [0] * width
+        self.column_done = [False] * width
         self.stats = {'pops': 0, 'queue_reads': 0, 'queue_writes': 0, 'bank_reads': 0, 'bank_writes': 0,
                       'fetches': 0, 'seed': 0, 'flood': 0, 'flush': 0, 'scan': 0, 'wait_words': 0}
 
@@ -578,34 +581,77 @@ class Unwrapper:
             line.tag = None
         return 'done'
 
+    def all_popped(self):
+        return self.stats['pops'] == self.width * BAND
+
+    def next_word(self, position):
+        """the word after a position's, past the words of a later column already seen closed"""
+        position = (position | 7) + 1
+        column, depth = divmod(position, BAND)
+        if depth == 0 and column < self.width:
+            position += 8 * self.column_word[column]
+        return position
+
     def scan_step(self):
         if self.scan_found:
             if self.seed_push():
                 return 'busy'
             self.scan_found = False
             return 'found'
+        if self.all_popped():
+            return 'done'
         if self.scan_issue < self.width * BAND:
             column, depth = divmod(self.scan_issue, BAND)
             bank, address = bank_address(self.pair, column, depth >> 3)
             if bank not in self.bank_busy:
                 self.bank_read(bank, address, ('call', self.scan_arrived, self.scan_issue, True))
-                self.scan_issue = (self.scan_issue | 7) + 1
+                self.scan_issue = self.next_word(self.scan_issue)
         elif not self.bank_returns:
             return 'done'
         return 'busy'
 
     def background_scan(self):
-        if self.background_pending or self.scan >= self.width * BAND:
+        """at the resume position, or in a later column once that position waits on an open pixel"""
+        if self.background_pending or self.scan >= self.width * BAND or self.all_popped():
             return
-        column, depth = divmod(self.scan, BAND)
+        scan_column = self.scan // BAND
+        if self.background_column > scan_column and self.column_done[self.background_column]:
+            self.background_column = self.background_after(self.background_column)
+            return
+        if self.background_column > scan_column:
+            position = self.background_column * BAND + 8 * self.column_word[self.background_column]
+        else:
+            position = self.scan
+        column, depth = divmod(position, BAND)
         bank, address = bank_address(self.pair, column, depth >> 3)
         if bank not in self.bank_busy:
             self.background_pending = True
-            self.bank_read(bank, address, ('call', self.scan_arrived, self.scan, False))
+            self.bank_read(bank, address, ('call', self.scan_arrived, position, False))
+
+    def background_after(self, column):
+        column = max(column, self.scan // BAND) + 1
+        return self.scan // BAND if column == self.width else column
+
+    def ahead_arrived(self, data, column, word):
+        for lane in range(8):
+            pixel = data[lane]
+            if not pixel >> 15 and (pixel >> 12) & 7 >= self.floor:
+                self.background_column = self.background_after(column)
+                return
+        if word == WORDS - 1:
+            self.column_done[column] = True
+            self.background_column = self.background_after(column)
+        else:
+            self.column_word[column] = word + 1
 
     def scan_arrived(self, data, position, resume):
         if not resume:
             self.background_pending = False
+            column, depth = divmod(position, BAND)
+            if column > self.scan // BAND:
+                if self.phase == 'flood' and self.background_column == column:
+                    self.ahead_arrived(data, column, depth >> 3)
+                return
         if position != self.scan or self.scan_found or resume != (self.phase == 'scan'):
             return
         column, depth = divmod(position, BAND)
@@ -620,8 +666,10 @@ class Unwrapper:
                     self.seed_writes.append(bank_address(self.pair, column, depth >> 3) + (merged,))
                     self.scan_issue = self.scan
                     self.scan_found = True
+                elif self.phase == 'flood':
+                    self.background_column = self.background_after(column)
                 return
-        self.scan = (position | 7) + 1
+        self.scan = self.next_word(position)
 
     # one cycle
 

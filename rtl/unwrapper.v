@@ -129,22 +129,22 @@ module unwrapper (
 
   // a word is ready when no line is named for it, or its line is ready
   function automatic lines_ready;
-    input [47:0] lines;
-    input [11:0] ready;
+    input [55:0] lines;
+    input [13:0] ready;
     integer n;
     begin
       lines_ready = 1'b1;
       for (n = 0; n < 4; n = n + 1) begin
-        if (lines[12 * n +: 12] != 12'd0 && (lines[12 * n +: 12] & ready) == 12'd0)
+        if (lines[14 * n +: 14] != 14'd0 && (lines[14 * n +: 14] & ready) == 14'd0)
           lines_ready = 1'b0;
       end
     end
   endfunction
 
-  function automatic [11:0] line_union;
-    input [47:0] lines;
+  function automatic [13:0] line_union;
+    input [55:0] lines;
     begin
-      line_union = lines[11:0] | lines[23:12] | lines[35:24] | lines[47:36];
+      line_union = lines[13:0] | lines[27:14] | lines[41:28] | lines[55:42];
     end
   endfunction
 
@@ -264,8 +264,8 @@ module unwrapper (
   reg  [39:0] lookup_b_words;
   wire        lookup_a_found;
   wire        lookup_a_ready;
-  wire [47:0] lookup_a_lines;
-  wire [11:0] protect;
+  wire [55:0] lookup_a_lines;
+  wire [13:0] protect;
   wire [1:0]  side_free;
   wire        flush_done;
   wire [1:0]  fetch_valid;
@@ -283,7 +283,7 @@ module unwrapper (
   wire [3:0]  fill_line1;
   wire [127:0] side_data0;
   wire [127:0] side_data1;
-  wire [11:0] line_ready;
+  wire [13:0] line_ready;
   wire        mark_enable;
   wire [3:0]  nibble_up;
   wire [3:0]  nibble_down;
@@ -293,21 +293,21 @@ module unwrapper (
   wire [11:0] own_phase;
 
   // line-read stage selects, one-hot
-  reg  [11:0] l_own;
-  reg  [11:0] l_up;
-  reg  [11:0] l_down;
-  reg  [11:0] l_left;
-  reg  [11:0] l_right;
+  reg  [13:0] l_own;
+  reg  [13:0] l_up;
+  reg  [13:0] l_down;
+  reg  [13:0] l_left;
+  reg  [13:0] l_right;
   reg  [7:0]  l_lane;
   reg  [7:0]  l_up_lane;
   reg  [7:0]  l_down_lane;
 
   // check stage marks, one-hot and already limited to the pushes made
-  reg  [11:0] c_own;
-  reg  [11:0] c_up;
-  reg  [11:0] c_down;
-  reg  [11:0] c_left;
-  reg  [11:0] c_right;
+  reg  [13:0] c_own;
+  reg  [13:0] c_up;
+  reg  [13:0] c_down;
+  reg  [13:0] c_left;
+  reg  [13:0] c_right;
   reg  [3:0]  c_allowed;
   reg  [7:0]  c_lane;
   reg  [7:0]  c_up_lane;
@@ -350,12 +350,12 @@ module unwrapper (
     .mark_own(c_own),
     .mark_lane(c_lane),
     .mark_turns(c_turns),
-    .mark_up(c_allowed[0] ? c_up : 12'd0),
+    .mark_up(c_allowed[0] ? c_up : 14'd0),
     .mark_up_lane(c_up_lane),
-    .mark_down(c_allowed[1] ? c_down : 12'd0),
+    .mark_down(c_allowed[1] ? c_down : 14'd0),
     .mark_down_lane(c_down_lane),
-    .mark_left(c_allowed[2] ? c_left : 12'd0),
-    .mark_right(c_allowed[3] ? c_right : 12'd0),
+    .mark_left(c_allowed[2] ? c_left : 14'd0),
+    .mark_right(c_allowed[3] ? c_right : 14'd0),
     .read_own(l_own),
     .read_lane(l_lane),
     .read_up(l_up),
@@ -411,7 +411,7 @@ module unwrapper (
   reg  [1:0]   t_valid;
   reg  [27:0]  t_entry [0:1];
   reg  [1:0]   t_found;
-  reg  [47:0]  t_lines [0:1];
+  reg  [55:0]  t_lines [0:1];
   reg          t_head;
   reg          l_valid;
   reg          l_free;
@@ -426,10 +426,11 @@ module unwrapper (
   reg  [4:0]   c_reference;
   reg  [11:0]  c_phase;
   reg  [1:0]   c_step;
-  reg  [11:0]  c_lines;
+  reg  [13:0]  c_lines;
   reg  [2:0]   c_candidates;
   reg  [3:0]   c_room;
   reg  [11:0]  live;
+  reg  [12:0]  popped;
 
   // pushes in pairs: the first two in neighbour order, then the rest
   reg  [1:0]   c_rest_valid;
@@ -458,7 +459,7 @@ module unwrapper (
   wire       target_any = target_head | target_other;
   wire       target_place = target_head ? t_head : t_other;
   wire [27:0] head_entry = t_entry[t_head];
-  wire [47:0] lines_now = t_found[t_head] ? t_lines[t_head] : lookup_a_lines;
+  wire [55:0] lines_now = t_found[t_head] ? t_lines[t_head] : lookup_a_lines;
   wire       ready_head = t_valid[t_head] & (t_found[t_head] ? lines_ready(t_lines[t_head], line_ready)
                                                           : target_head & lookup_a_found & lookup_a_ready);
 
@@ -687,10 +688,10 @@ module unwrapper (
   end
 
   // lines that must stay put: those of every pop past selection
-  assign protect = (t_valid[0] & t_found[0] ? line_union(t_lines[0]) : 12'd0)
-                 | (t_valid[1] & t_found[1] ? line_union(t_lines[1]) : 12'd0)
-                 | (l_valid ? l_own | l_up | l_down | l_left | l_right : 12'd0)
-                 | (c_valid ? c_lines : 12'd0);
+  assign protect = (t_valid[0] & t_found[0] ? line_union(t_lines[0]) : 14'd0)
+                 | (t_valid[1] & t_found[1] ? line_union(t_lines[1]) : 14'd0)
+                 | (l_valid ? l_own | l_up | l_down | l_left | l_right : 14'd0)
+                 | (c_valid ? c_lines : 14'd0);
 
   // a new pop takes the free place: the head's when the stage is empty
   wire       t_write_place = t_valid[t_head] ? t_other : t_head;
@@ -761,11 +762,11 @@ module unwrapper (
       l_step_low <= {head_entry[11], head_entry[11:0]} + 13'd2048;
       l_step_high <= {head_entry[11], head_entry[11:0]} + 13'd6144;
       l_neighbours <= neighbour_flags(head_entry[27:16], width);
-      l_own <= lines_now[11:0];
-      l_up <= (t_lane == 3'd0) ? lines_now[23:12] : lines_now[11:0];
-      l_down <= (t_lane == 3'd7) ? lines_now[23:12] : lines_now[11:0];
-      l_left <= lines_now[35:24];
-      l_right <= lines_now[47:36];
+      l_own <= lines_now[13:0];
+      l_up <= (t_lane == 3'd0) ? lines_now[27:14] : lines_now[13:0];
+      l_down <= (t_lane == 3'd7) ? lines_now[27:14] : lines_now[13:0];
+      l_left <= lines_now[41:28];
+      l_right <= lines_now[55:42];
       l_lane <= t_lane_onehot;
       l_up_lane <= {t_lane_onehot[0], t_lane_onehot[7:1]};
       l_down_lane <= {t_lane_onehot[6:0], t_lane_onehot[7]};
@@ -837,6 +838,13 @@ module unwrapper (
 
   always @(posedge gated_clk) begin
     if (core_rst || tile_clear)
+      popped <= 13'd0;
+    else if (c_valid && c_first)
+      popped <= popped + 13'd1;
+  end
+
+  always @(posedge gated_clk) begin
+    if (core_rst || tile_clear)
       live <= 12'd0;
     else if (c_valid && c_first)
       live <= live + {9'd0, c_pushes} - 12'd1;
@@ -878,16 +886,37 @@ module unwrapper (
   reg  [4:0]  issue_word;
   reg         behind_inflight;
 
-  wire        scan_end = scan_column == width;
-  wire        issue_end = issue_column == width;
+  // the scan behind the flood moves on to later columns while the resume position waits
+  // on an open pixel, and keeps for each column the first word not yet seen closed. A
+  // pixel never opens again, so the resume scan skips those words.
+  reg  [4:0]  behind_column;
+  reg  [4:0]  column_word [0:15];
+  reg  [15:0] column_done;
+
+  // a tile whose every pixel has been popped holds no open pixel, so its scan ends at once
+  wire        all_popped = popped == {width, 8'd0};
+  wire        scan_end = (scan_column == width) | all_popped;
+  wire        issue_end = (issue_column == width) | all_popped;
+  wire        behind_at_scan = behind_column <= scan_column;
+  wire [3:0]  behind_place_column = behind_at_scan ? scan_column[3:0] : behind_column[3:0];
+  wire [4:0]  behind_word = behind_at_scan ? scan_depth[7:3] : column_word[behind_column[3:0]];
+  wire        behind_skip = ~behind_at_scan & column_done[behind_column[3:0]];
+  wire [4:0]  behind_after = {1'b0, behind_place_column} + 5'd1;
+  wire [4:0]  behind_next = (behind_after == width) ? scan_column : behind_after;
+  wire [4:0]  scan_next_word = column_word[scan_column[3:0] + 4'd1];
+  wire [4:0]  issue_next_word = column_word[issue_column[3:0] + 4'd1];
   wire        scan_return0 = return_valid0[3] & (return_kind0[3] == RESUME | return_kind0[3] == BEHIND);
   wire        scan_return1 = return_valid1[3] & (return_kind1[3] == RESUME | return_kind1[3] == BEHIND);
   wire        scan_return = scan_return0 | scan_return1;
   wire [1:0]  scan_return_kind = scan_return1 ? return_kind1[3] : return_kind0[3];
   wire [8:0]  scan_return_place = scan_return1 ? return_info1[3] : return_info0[3];
   wire [127:0] scan_data = scan_return1 ? side_data1 : side_data0;
-  wire        scan_accept = scan_return & (scan_return_place == {scan_column[3:0], scan_depth[7:3]})
+  wire        scan_own = (scan_return_kind == RESUME) | behind_at_scan;
+  wire [8:0]  scan_place = scan_own ? {scan_column[3:0], scan_depth[7:3]} : {behind_place_column, behind_word};
+  wire        scan_accept = scan_return & (scan_return_place == scan_place)
                           & ((scan_return_kind == RESUME) ? (phase == SCAN) & ~current_valid : flooding);
+  wire        scan_moves = scan_accept & scan_own;
+  wire        ahead_accept = scan_accept & ~scan_own;
 
   reg  [7:0]  scan_open;
   reg  [2:0]  scan_lane;
@@ -895,7 +924,7 @@ module unwrapper (
   always @* begin : scan_search
     integer i;
     for (i = 0; i < 8; i = i + 1)
-      scan_open[i] = ~scan_data[16 * i + 15] & floor_ok[scan_data[16 * i + 12 +: 3]] & (i >= scan_depth[2:0]);
+      scan_open[i] = ~scan_data[16 * i + 15] & floor_ok[scan_data[16 * i + 12 +: 3]] & (~scan_own | i >= scan_depth[2:0]);
     scan_found = |scan_open;
     scan_lane = 3'd0;
     for (i = 7; i >= 0; i = i - 1) begin
@@ -1009,18 +1038,18 @@ module unwrapper (
         other_kind0 = RESUME;
         other_info0 = {issue_column[3:0], issue_word};
       end
-    end else if (flooding && !behind_inflight && !scan_end) begin
+    end else if (flooding && !behind_inflight && !scan_end && !behind_skip) begin
       behind_want = 1'b1;
-      if (scan_column[0]) begin
+      if (behind_place_column[0]) begin
         other_request1 = 1'b1;
-        other_address1 = {scan_column[3:1], scan_depth[7:3]};
+        other_address1 = {behind_place_column[3:1], behind_word};
         other_kind1 = BEHIND;
-        other_info1 = {scan_column[3:0], scan_depth[7:3]};
+        other_info1 = {behind_place_column, behind_word};
       end else begin
         other_request0 = 1'b1;
-        other_address0 = {scan_column[3:1], scan_depth[7:3]};
+        other_address0 = {behind_place_column[3:1], behind_word};
         other_kind0 = BEHIND;
-        other_info0 = {scan_column[3:0], scan_depth[7:3]};
+        other_info0 = {behind_place_column, behind_word};
       end
     end
   end
@@ -1028,7 +1057,7 @@ module unwrapper (
   wire [1:0] flood_side = write_back_valid | fetch_valid;
 
   always @* begin
-    behind_read = behind_want & ~(scan_column[0] ? flood_side[1] : flood_side[0]);
+    behind_read = behind_want & ~(behind_place_column[0] ? flood_side[1] : flood_side[0]);
     if (write_back_valid[0]) begin
       next_request0 = 1'b1;
       next_write0 = 1'b1;
@@ -1126,7 +1155,7 @@ module unwrapper (
         waiting_valid <= 1'b1;
       else if (current_done)
         waiting_valid <= 1'b0;
-      if (seed_arrival || best_arrival0 || best_arrival1 || scan_accept && scan_found && phase == SCAN)
+      if (seed_arrival || best_arrival0 || best_arrival1 || scan_moves && scan_found && phase == SCAN)
         current_valid <= 1'b1;
       else if (current_done)
         current_valid <= waiting_valid;
@@ -1180,7 +1209,7 @@ module unwrapper (
       current_mark <= 8'd1 << best_depth_held[2:0];
       current_mask <= 8'd1 << best_depth_held[2:0];
       current_write <= 1'b1;
-    end else if (scan_accept && phase == SCAN) begin
+    end else if (scan_moves && phase == SCAN) begin
       current_mark <= 8'd1 << scan_lane;
       current_mask <= 8'd1 << scan_lane;
       current_write <= 1'b1;
@@ -1271,34 +1300,57 @@ module unwrapper (
     end
   end
 
-  always @(posedge gated_clk) begin
+  always @(posedge gated_clk) begin : scan_state
+    integer c;
     if (core_rst || tile_clear) begin
       scan_column <= 5'd0;
       scan_depth <= 8'd0;
       issue_column <= 5'd0;
       issue_word <= 5'd0;
       behind_inflight <= 1'b0;
+      behind_column <= 5'd0;
+      column_done <= 16'd0;
+      for (c = 0; c < 16; c = c + 1)
+        column_word[c] <= 5'd0;
     end else begin
       if (behind_read)
         behind_inflight <= 1'b1;
       else if (scan_return && scan_return_kind == BEHIND)
         behind_inflight <= 1'b0;
-      if (scan_accept) begin
+
+      // resume position
+      if (scan_moves) begin
         if (scan_found) begin
           scan_depth[2:0] <= scan_lane;
+        end else if (scan_depth[7:3] == 5'd31) begin
+          scan_column <= scan_column + 5'd1;
+          scan_depth <= {scan_next_word, 3'd0};
         end else begin
           scan_depth <= {scan_depth[7:3] + 5'd1, 3'd0};
-          if (scan_depth[7:3] == 5'd31)
-            scan_column <= scan_column + 5'd1;
         end
       end
-      if (phase == FLUSH || scan_accept && scan_found && phase == SCAN) begin
+
+      // later columns
+      if (ahead_accept && !scan_found) begin
+        if (behind_word == 5'd31)
+          column_done[behind_column[3:0]] <= 1'b1;
+        else
+          column_word[behind_column[3:0]] <= behind_word + 5'd1;
+      end
+      if (flooding && (behind_skip && !behind_inflight || scan_accept && scan_found
+                       || ahead_accept && behind_word == 5'd31))
+        behind_column <= behind_next;
+
+      if (phase == FLUSH || scan_moves && scan_found && phase == SCAN) begin
         issue_column <= scan_column;
         issue_word <= scan_depth[7:3];
       end else if (scan_read) begin
-        issue_word <= issue_word + 5'd1;
-        if (issue_word == 5'd31)
+        if (issue_word == 5'd31) begin
           issue_column <= issue_column + 5'd1;
+          issue_word <= issue_next_word;
+        end else begin
+          issue_word <= issue_word + 5'd1;
+        end
       end
     end
   end

@@ -80,4 +80,5 @@ rebuild-    c5a4050, flow 445eb42,     clean build of cf427ae   +7.7      0     
                                        to eco-11 byte for byte
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
-The source checks of sign-off are recorded in ``source_checks.rst``.
+The source checks of sign-off are recorded in ``source_checks.rst``, and the
+unwrapper's rate on a full tile whose queue overflows in ``unwrap_rate.rst``.
