@@ -402,12 +402,14 @@ Modes and scan
 Mode      Case analysis     Clocks
 ========  ================  ==========================
 func      scan_enable = 0   core 941 ps, ring 10 ns
-shift     scan_enable = 1   both 10 ns
+shift     none              both 10 ns
 ========  ================  ==========================
 
-Scan has eight chains. Chains 0 to 6 hold core flops and chain 7 the ring-domain
-flops. Each ``scan_out`` bit is gated by ``scan_enable``. ``scan_enable`` also
-drives every clock gate's test enable.
+In the shift mode ``scan_enable`` is 1 while the chains shift. It is timed as an
+input of that mode, with the 4.5 ns budget against both clocks, to every flop
+and clock gate that it reaches. Scan has eight chains. Chains 0 to 6 hold core
+flops and chain 7 the ring-domain flops. Each ``scan_out`` bit is gated by
+``scan_enable``. ``scan_enable`` also drives every clock gate's test enable.
 
 Memories
 --------
