@@ -81,7 +81,9 @@
    "+test=malformed +case=malformed",
    "+test=ring +case=ring",
    "+test=resets +case=resets +replay=boundaries_b2b",
-   "+test=twice +case=twice"
+   "+test=twice +case=twice",
+   "+test=reset_commit +case=reset_commit",
+   "+test=full_queue +case=full_queue +next=close_held"
   ]
  },
  "spec": "doc/specification.rst",

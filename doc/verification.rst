@@ -26,6 +26,9 @@ Word   Meaning
 5      vel_ready: 0 always high, N from 1 to 15 high with probability N/16
 6      number of words in reset.hex
 7      number of B-scans in the stimulus
+8      vel_ready pattern, 0 for none: bits 31:16 a period in cycles and bits
+       15:0 the cycles at the start of each period in which it is high
+9      number of words in nowait.hex
 =====  ====================================================================
 
 ``ascan.hex`` (64-bit words), one beat each, presented in order:
@@ -36,7 +39,12 @@ bits 47:0 ``ascan_data``, 48 ``ascan_first``, 58:49 ``ascan_offset``,
 ``ring.hex`` (64-bit words), one ring frame each, issued in order: bits 63:48 the
 number of the A-scan (counting words with ``ascan_first`` from 0) before whose
 beat 0 the frame is issued, bit 32 set when the response data must equal bits
-15:0, bits 31:16 the header word, bits 15:0 the data word.
+15:0, bits 31:16 the header word, bits 15:0 the data word. A frame with bit 33
+set is timed within a core reset instead. Bits 63:48 then give the reset
+(counting reset.hex words from 0) and bits 47:36 the time in ns after
+``core_reset_n`` falls at which the bench starts to send the frame. The bench
+fails the run when such a frame has not been sent whole before the reset ends.
+The model applies these frames in order right after the reset.
 
 ``vel.hex`` (48-bit words), one output beat each: bits 31:0 ``vel_phase``, 33:32
 ``vel_mask``, 34 ``vel_first``, 35 ``vel_last``, 47:36 the B-scan number (counting
@@ -54,8 +62,20 @@ reset. The model applies a core reset as follows: every B-scan whose output had
 not ended at the reset is lost, the counters and ``FLOW_SEQUENCE`` restart from
 0, and processing resumes at the first A-scan with ``ascan_bscan_start`` that is
 presented after the reset ends. The bench checks the output of a lost B-scan only
-as a prefix. After a core reset the ring re-sends the committed set, so later
-B-scans use it.
+as a prefix. Every ``COMMIT`` commits the registers as they stand at its own
+write, also when it is written during a core reset. After a core reset the ring
+sends the committed set again, and every later B-scan uses it, also one whose
+beat 0 waits at the port from the first core_clk edge after the reset ends.
+
+A reset must come before the next A-scan's beat 0 can be taken. From the start and
+from each core reset until a beat 0 with ``ascan_bscan_start`` is taken, beats are
+taken at full rate, so the delay must be below 508 cycles. After that the flush
+follows each A-scan's last beat, and a delay of up to 519 cycles puts the reset in
+the flush, so that the next beat 0 waits at the port throughout the reset.
+
+``nowait.hex`` (32-bit words) lists B-scans, numbered as in ``vel.hex``, whose
+first A-scan may find ``ascan_ready`` low between its beat 0 and beat 1 only in as
+many cycles as an output beat waited for ``vel_ready`` meanwhile.
 
 Figures
 -------
@@ -108,9 +128,21 @@ measured at the ports:
 - In a case at the line rate whose B-scans all have lengths that never hold the
   input, with ``vel_ready`` high and no output beat held back, it is checked after
   every A-scan, and no B-scan waits at its start. The workload is such a case.
+- At the B-scan starts of ``nowait.hex``, the wait is no longer than the cycles
+  in which an output beat waited for ``vel_ready``. A run fails unless every
+  listed start is checked.
+- In a case at the line rate with ``vel_ready`` high and no resets, the
+  unwrapper is idle when a full tile's last column arrives. Its first output beat
+  must then come within 14,486 cycles of its last input beat, which is the
+  unwrap budget of 14,336 cycles and the 150 cycles of pipeline that the
+  specification allows. Cycles in which an output beat waited, as while the bench
+  reads a flow table, are added to the limit.
 
 Runs
 ----
+
+A run with ``+next=NAME`` plays a second case after both resets, with the checks
+of a fresh start.
 
 ==============  ================================================================
 Run             Contents
@@ -140,6 +172,16 @@ resets          each reset alone in mid traffic, a sweep of core and ring resets
                 across the commit handshake with both toggle parities, both resets
                 together at 100 ns, and an access in the first cycle after each
 twice           one line-buffer depth written with different data three times
+reset_commit    a ``COMMIT`` written during a core reset and followed by writes
+                before the reset ends, then a B-scan whose beat 0 waits at the
+                port through a core reset and is taken as the reset ends, each
+                with the committed set checked in its output and flow table
+full_queue      at the line rate, a B-scan of 17 A-scans whose first tile fills
+                the queue and drops 390 pushes, which gives the longest tile time
+                and entry wait, then B-scans of 20, 1 without an end and 3
+                A-scans, where the last may not wait at its start; then
+                ``close_held``, B-scans of 45, 1 without an end and 3 A-scans
+                back to back with ``vel_ready`` high 300 cycles in every 1,800
 ==============  ================================================================
 
 Own checks

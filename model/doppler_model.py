@@ -47,6 +47,7 @@ UNWRAP_COLUMN_CYCLES = 900
 SETTLE_MARGIN_CYCLES = 4000
 PENDING_WINDOW_ASCANS = 40
 PENDING_COLUMNS_LIMIT = 48
+FRAME_NS = 30
 
 
 class AmbiguousCase(Exception):
@@ -449,6 +450,8 @@ class Frame:
     data: int
     check: bool = False
     expected: int = 0
+    reset: int = None
+    offset_ns: int = 0
 
 
 @dataclass
@@ -491,9 +494,10 @@ class Outcome:
 
 class DopplerEngine:
 
-    def __init__(self, period=0, ready=0, bins=HIST_BINS, trace=False):
+    def __init__(self, period=0, ready=0, bins=HIST_BINS, trace=False, duty=None):
         self.period = period
         self.ready = ready
+        self.duty = duty
         self.bins = bins
         self.trace = trace
 
@@ -504,8 +508,8 @@ class DopplerEngine:
         self.committed = dict(self.registers)
         self.ring_resets.append(time)
 
+    # a commit takes the registers as they stand at its own write, held or not
     def commit(self, key):
-        self.commits_in_key = self.commits_in_key + 1 if self.commit_key == key else 1
         self.commit_key = key
         self.committed = dict(self.registers)
         self.pending = Setting.from_registers(self.committed)
@@ -521,8 +525,6 @@ class DopplerEngine:
         if op == OP_WRITE:
             frame.check, frame.expected = True, frame.data
             if address in REGISTER_WIDTHS:
-                if self.commit_key == frame.key and self.commits_in_key > 1:
-                    raise AmbiguousCase(f'write at key {frame.key} may land in a held commit')
                 self.registers[address] = frame.data & ((1 << REGISTER_WIDTHS[address]) - 1)
             elif address == ADDRESS_COMMIT:
                 self.commit(frame.key)
@@ -532,7 +534,9 @@ class DopplerEngine:
         elif address == ADDRESS_ID:
             frame.check, frame.expected = True, ENGINE_ID
         elif address == ADDRESS_COMMIT:
+            # busy also reads 1 from a core reset until the committed set has been sent again
             quiet = self.commit_key is None or self.commit_key <= frame.key - 2
+            quiet = quiet and not any(frame.key - 2 <= k <= frame.key for k in self.core_reset_keys)
             frame.check, frame.expected = quiet, 0
         elif address == ADDRESS_IRQ:
             frame.check, frame.expected = False, 0
@@ -572,8 +576,6 @@ class DopplerEngine:
                 self.close_bscan(self.open_bscan)
             if self.commit_key == key:
                 raise AmbiguousCase(f'commit keyed at the start of B-scan {self.bscan_count}')
-            if self.core_reset_keys and self.core_reset_keys[-1] == key - 1:
-                raise AmbiguousCase(f'B-scan {self.bscan_count} starts before the committed set is sent again')
             self.open_bscan = Bscan(self.bscan_count - 1, key, self.epoch, self.pending)
             self.bscans.append(self.open_bscan)
         self.current = {'key': key, 'offset': offset, 'end': bscan_end, 'bscan': self.open_bscan,
@@ -617,8 +619,11 @@ class DopplerEngine:
             if bscan.end_key - PENDING_WINDOW_ASCANS < last_key <= bscan.end_key:
                 recent += width
         recent = min(recent, PENDING_COLUMNS_LIMIT)
-        ready = self.ready if self.ready else 16
-        cycles = UNWRAP_COLUMN_CYCLES * recent + 128 * 16 * 16 / ready + SETTLE_MARGIN_CYCLES
+        if self.duty:
+            stretch = self.duty[0] / self.duty[1]
+        else:
+            stretch = 16 / self.ready if self.ready else 1
+        cycles = UNWRAP_COLUMN_CYCLES * recent + 128 * 16 * stretch + SETTLE_MARGIN_CYCLES
         return math.ceil(cycles / max(self.period, ASCAN_MIN_CYCLES)) + 1
 
     def input_error(self, time):
@@ -656,7 +661,6 @@ class DopplerEngine:
         self.pending = DEFAULT_SETTING
         self.ring_resets = []
         self.commit_key = None
-        self.commits_in_key = 0
         self.published_reads = []
         self.bscans = []
         self.tiles = []
@@ -673,12 +677,28 @@ class DopplerEngine:
 
         frames_by_key = {}
         for frame in frames:
+            if frame.reset is not None:
+                continue
             frames_by_key.setdefault(frame.key, []).append(frame)
         resets_by_key = {}
         for reset in resets:
-            if not 0 < reset.delay < 500:
-                raise AmbiguousCase(f'reset at key {reset.key} is not inside the A-scan')
             resets_by_key.setdefault(reset.key, []).append(reset)
+
+        # frames timed within a core reset follow it in order, and end before it does
+        timed = {}
+        for frame in frames:
+            if frame.reset is None:
+                continue
+            reset = resets[frame.reset]
+            if reset.ring or not reset.core:
+                raise AmbiguousCase(f'frame timed in reset {frame.reset}, which is not a core reset alone')
+            if frame.key != reset.key or frame.offset_ns + FRAME_NS > reset.length_ns:
+                raise AmbiguousCase(f'frame at {frame.offset_ns} ns does not fall within reset {frame.reset}')
+            timed.setdefault(id(reset), []).append(frame)
+        for group in timed.values():
+            times = [frame.offset_ns for frame in group]
+            if any(later - earlier < FRAME_NS for earlier, later in zip(times, times[1:])):
+                raise AmbiguousCase('frames timed in a reset are less than a frame apart or out of order')
 
         def events(key):
             for frame in frames_by_key.pop(key, []):
@@ -690,12 +710,19 @@ class DopplerEngine:
         def apply_resets(key):
             for reset in sorted(resets_by_key.pop(key, []), key=lambda r: not r.ring):
                 time = key + 0.5
+
+                # the next beat 0 may follow this A-scan's last beat at once until input is in step again
+                limit = ASCAN_MIN_CYCLES if self.synced else BEATS
+                if not 0 < reset.delay < limit - 4:
+                    raise AmbiguousCase(f'reset at key {key} may come after the next A-scan starts')
                 if reset.ring:
                     if self.commit_key is not None and self.commit_key >= key:
                         raise AmbiguousCase(f'ring reset at key {key} may meet a commit')
                     self.ring_reset(time)
                 if reset.core:
                     self.core_reset(key, time)
+                    for frame in timed.get(id(reset), []):
+                        self.ring_frame(frame)
 
         key = -1
         for word in words:

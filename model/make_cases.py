@@ -77,14 +77,16 @@ class Scan:
 
 class Stimulus:
 
-    def __init__(self, name, period, ready=0, note=''):
+    def __init__(self, name, period, ready=0, note='', duty=None):
         self.name = name
         self.period = period
         self.ready = ready
+        self.duty = duty
         self.note = note
         self.words = []
         self.frames = []
         self.resets = []
+        self.nowait = []
         self.key = -1
 
     def ascan(self, samples, offset=280, start=False, end=False, beats=BEATS):
@@ -112,17 +114,23 @@ class Stimulus:
     def next_key(self, key):
         return self.key + 1 if key is None else key
 
-    def frame(self, header, data, key=None):
-        self.frames.append(model.Frame(self.next_key(key), header, data & 0xFFFF))
+    # during: (reset number, ns after the reset begins) for a frame issued within a core reset
+    def frame(self, header, data, key=None, during=None):
+        if during is None:
+            self.frames.append(model.Frame(self.next_key(key), header, data & 0xFFFF))
+        else:
+            reset, offset_ns = during
+            self.frames.append(model.Frame(self.resets[reset].key, header, data & 0xFFFF,
+                                           reset=reset, offset_ns=offset_ns))
 
-    def write(self, address, value, key=None):
-        self.frame(ring_header(OP_WRITE, address), value, key)
+    def write(self, address, value, key=None, during=None):
+        self.frame(ring_header(OP_WRITE, address), value, key, during)
 
-    def read(self, address, key=None):
-        self.frame(ring_header(OP_READ, address), 0, key)
+    def read(self, address, key=None, during=None):
+        self.frame(ring_header(OP_READ, address), 0, key, during)
 
-    def commit(self, key=None):
-        self.write(ADDRESS_COMMIT, 1, key)
+    def commit(self, key=None, during=None):
+        self.write(ADDRESS_COMMIT, 1, key, during)
 
     def configure(self, floor, spans, key=None, count=None):
         self.write(ADDRESS_QUALITY_FLOOR, floor, key)
@@ -136,6 +144,10 @@ class Stimulus:
 
     def reset(self, core, ring, delay, length_ns, key=None):
         self.resets.append(model.Reset(self.next_key(key), delay, length_ns, core, ring))
+        return len(self.resets) - 1
+
+    def bscan_number(self):
+        return sum(1 for word in self.words if word >> 48 & 1 and word >> 59 & 1)
 
 
 # scenes
@@ -453,6 +465,102 @@ def check_twice(outcome):
     assert wrong.phase != bscan.columns[1].phase
 
 
+def graded_scan(rng, count, offset=280):
+    scan = Scan(count, offset)
+    scan.retina(rng, layers=((0, 32, 35), (32, 64, 70), (64, 96, 140), (96, 128, 280), (128, 160, 560),
+                             (160, 192, 1100), (192, 256, 1900)))
+    scan.bulk(rng)
+    scan.vessel((0, count - 2), (200, 240), 60.0)
+    return scan
+
+
+def graded_spans(columns, factor):
+    return [((0, columns - 1 - i % 2), (16 * i, 16 * i + 23), factor + 0x100 * i) for i in range(16)]
+
+
+def reset_commit(rng):
+    stimulus = Stimulus('reset_commit', 0, 0, 'a commit written during a core reset, a B-scan at a core reset\'s end')
+    stimulus.filler(rng)
+    stimulus.configure(3, graded_spans(2, 0x2000)[:4], key=0)
+    stimulus.commit(key=0)
+
+    # set A, committed during a core reset and then written over
+    stimulus.configure(6, graded_spans(2, 0x3000), key=1)
+    reset = stimulus.reset(True, False, 100, 360, key=1)
+    stimulus.commit(during=(reset, 200))
+    stimulus.write(ADDRESS_QUALITY_FLOOR, 0, during=(reset, 240))
+    stimulus.write(ADDRESS_SPAN_COUNT, 2, during=(reset, 280))
+    for _ in range(5):
+        stimulus.filler(rng)
+    for address in (ADDRESS_QUALITY_FLOOR, ADDRESS_SPAN_COUNT, ADDRESS_COMMIT):
+        stimulus.read(address, key=4)
+    stimulus.bscan(graded_scan(rng, 3), rng)
+
+    # a B-scan presented from the first edge after a core reset ends
+    for _ in range(20):
+        stimulus.filler(rng)
+    stimulus.configure(4, graded_spans(4, 0x1000), key=stimulus.key)
+    stimulus.commit(key=stimulus.key)
+
+    # the reset falls in the flush, so the B-scan's beat 0 waits at the port through it
+    stimulus.reset(True, False, 514, 120, key=stimulus.filler(rng))
+    stimulus.bscan(graded_scan(rng, 5), rng)
+    return stimulus
+
+
+def check_reset_commit(outcome):
+    first, second = outcome.bscans
+    assert first.setting.floor == 6 and first.setting.span_count == 16
+    assert second.setting.floor == 4 and second.setting.span_count == 16
+    later = model.Setting(0, 2, *[getattr(first.setting, name) for name in
+                                  ('column_first', 'column_last', 'depth_first', 'depth_last', 'factor')])
+    for bscan, wrong in ((first, later), (second, model.DEFAULT_SETTING)):
+        result = model.process_bscan(bscan.columns, wrong)
+        assert result.beats != bscan.result.beats and result.flow != bscan.result.flow
+
+
+def lattice_scan(count, offset=300):
+    scan = Scan(count, offset)
+    scan.amplitude[:] = 2047
+    for n in range(2, count, 3):
+        scan.amplitude[n] = 64
+        scan.amplitude[n, scan.band(n, -8, 15)] = 2047
+    return scan
+
+
+def full_queue(rng):
+    stimulus = Stimulus('full_queue', LINE_PERIOD, 0, 'a first tile that fills the queue, then a close after no column')
+    stimulus.filler(rng)
+    stimulus.configure(1, [((0, 15), (0, 255), 0x0400), ((1, 14), (20, 120), 0x4000)], key=0)
+    stimulus.commit(key=0)
+
+    # a full first tile that ends its B-scan gives the longest entry wait
+    stimulus.bscan(lattice_scan(17), rng)
+    stimulus.bscan(plain_scan(rng, 20), rng)
+    stimulus.bscan(plain_scan(rng, 1), rng, end=False)
+    stimulus.nowait.append(stimulus.bscan_number())
+    stimulus.bscan(plain_scan(rng, 3), rng)
+    return stimulus
+
+
+def check_full_queue(outcome):
+    tile = outcome.bscans[0].result.tiles[0]
+    assert len(outcome.bscans[0].result.spans) == 1
+    assert tile.peak_live == model.QUEUE_ENTRIES and tile.drops > 0
+
+
+def close_held(rng):
+    stimulus = Stimulus('close_held', 0, 0, 'a close after no column while the output is held', duty=(1800, 300))
+    stimulus.filler(rng)
+    stimulus.configure(2, [((0, 43), (30, 90), 0x4000), ((2, 40), (0, 255), 0x0800)], key=0)
+    stimulus.commit(key=0)
+    stimulus.bscan(plain_scan(rng, 45, 300, [((3, 40), (100, 140), 90.0)]), rng)
+    stimulus.bscan(plain_scan(rng, 1), rng, end=False)
+    stimulus.nowait.append(stimulus.bscan_number())
+    stimulus.bscan(plain_scan(rng, 3), rng)
+    return stimulus
+
+
 CASES = {
     'workload': (workload, None),
     'samebin': (samebin, check_samebin),
@@ -464,6 +572,9 @@ CASES = {
     'ring': (ring_case, None),
     'resets': (resets, None),
     'twice': (twice, check_twice),
+    'reset_commit': (reset_commit, check_reset_commit),
+    'full_queue': (full_queue, check_full_queue),
+    'close_held': (close_held, None),
 }
 
 
@@ -480,7 +591,12 @@ def ring_words(frames):
     words = []
     for frame in frames:
         data = frame.expected if frame.check else frame.data
-        words.append(frame.key << 48 | int(frame.check) << 32 | frame.header << 16 | data)
+        word = int(frame.check) << 32 | frame.header << 16 | data
+        if frame.reset is None:
+            word |= frame.key << 48
+        else:
+            word |= frame.reset << 48 | frame.offset_ns << 36 | 1 << 33
+        words.append(word)
     return words
 
 
@@ -494,7 +610,10 @@ def estimate_cycles(stimulus, outcome):
         if word >> 48 & 1:
             input_cycles += max(stimulus.period, BEATS + 12)
     input_cycles += sum(1 for word in stimulus.words if not word >> 48 & 1) - (BEATS - 1) * outcome.ascans
-    ready = 16 / stimulus.ready if stimulus.ready else 1
+    if stimulus.duty:
+        ready = stimulus.duty[0] / stimulus.duty[1]
+    else:
+        ready = 16 / stimulus.ready if stimulus.ready else 1
     backend = 0
     drain = 0
     for bscan in outcome.bscans:
@@ -512,21 +631,23 @@ def generate(name, out_root, bins):
     build, check = CASES[name]
     rng = np.random.default_rng(sum(ord(c) for c in name) * 7919 + 17)
     stimulus = build(rng)
-    engine = model.DopplerEngine(stimulus.period, stimulus.ready, bins)
+    engine = model.DopplerEngine(stimulus.period, stimulus.ready, bins, duty=stimulus.duty)
     outcome = engine.run(stimulus.words, stimulus.frames, stimulus.resets)
     if check is not None:
         check(outcome)
 
     folder = os.path.join(out_root, name)
     os.makedirs(folder, exist_ok=True)
+    duty = stimulus.duty[0] << 16 | stimulus.duty[1] if stimulus.duty else 0
     params = [stimulus.period, len(stimulus.words), len(outcome.vel), len(outcome.flow), len(stimulus.frames),
-              stimulus.ready, len(stimulus.resets), outcome.bscan_count]
+              stimulus.ready, len(stimulus.resets), outcome.bscan_count, duty, len(stimulus.nowait)]
     write_hex(os.path.join(folder, 'params.hex'), params, 8)
     write_hex(os.path.join(folder, 'ascan.hex'), stimulus.words, 16)
     write_hex(os.path.join(folder, 'vel.hex'), outcome.vel, 12)
     write_hex(os.path.join(folder, 'flow.hex'), [w for table in outcome.flow for w in table], 8)
     write_hex(os.path.join(folder, 'ring.hex'), ring_words(stimulus.frames), 16)
     write_hex(os.path.join(folder, 'reset.hex'), reset_words(stimulus.resets), 16)
+    write_hex(os.path.join(folder, 'nowait.hex'), stimulus.nowait, 8)
     return stimulus, outcome
 
 

@@ -7,6 +7,7 @@ module doppler_engine_tb;
   localparam FLOW_WORDS = 12288;
   localparam RING_WORDS = 8192;
   localparam RESET_WORDS = 256;
+  localparam NOWAIT_WORDS = 64;
   localparam ASCANS = 8192;
   localparam BSCANS = 1024;
   localparam TABLES = 512;
@@ -20,6 +21,7 @@ module doppler_engine_tb;
   localparam BSCAN_WAIT_LINE = 14000;
   localparam BSCAN_WAIT_ANY = 28000;
   localparam UNWRAP_BUDGET = 3.5;
+  localparam TILE_LIMIT = 14336 + 150;
   localparam TILE_WORDS = 64;
   localparam [63:0] SENTINEL = 64'hA5C3_5A3C_C35A_3CA5;
 
@@ -92,6 +94,7 @@ module doppler_engine_tb;
   reg [31:0] flow_words [0:FLOW_WORDS-1];
   reg [63:0] ring_words [0:RING_WORDS-1];
   reg [63:0] reset_words [0:RESET_WORDS-1];
+  reg [31:0] nowait_words [0:NOWAIT_WORDS-1];
 
   integer line_period;
   integer n_ascan_words;
@@ -99,7 +102,10 @@ module doppler_engine_tb;
   integer n_tables;
   integer n_ring;
   integer ready_level;
+  integer ready_period;
+  integer ready_high;
   integer n_resets;
+  integer n_nowait;
   integer n_bscans;
   integer n_ascans;
 
@@ -113,6 +119,7 @@ module doppler_engine_tb;
   integer bscan_vel_end [0:BSCANS-1];
   integer bscan_table [0:BSCANS-1];
   integer bscan_out_cycle [0:BSCANS-1];
+  reg bscan_nowait [0:BSCANS-1];
   reg case_steady;
   integer table_bscan [0:TABLES-1];
 
@@ -120,6 +127,7 @@ module doppler_engine_tb;
   reg [8*32-1:0] test_name;
   reg [8*64-1:0] case_name;
   reg [8*64-1:0] replay_name;
+  reg [8*64-1:0] next_name;
   reg [8*64-1:0] loaded_name;
   reg [8*160-1:0] path;
   integer seed;
@@ -150,6 +158,7 @@ module doppler_engine_tb;
   integer current_resets;
   integer beat0_cycle [0:ASCANS-1];
   integer ascan_last_cycle [0:ASCANS-1];
+  integer ascan_last_stalls [0:ASCANS-1];
   integer sweep_accepts;
   integer ascan_taken_word;
   reg ready_watch;
@@ -170,6 +179,7 @@ module doppler_engine_tb;
   integer bscan_low;
   integer bscan_wait_max;
   integer bscan_waits;
+  integer nowait_checked;
   real rate_min;
   integer rate_ascans;
 
@@ -341,8 +351,10 @@ module doppler_engine_tb;
     // the next b-scan waits while the bench reads a flow table over the ring
     if (flow_current < n_tables && bscan_done[table_bscan[flow_current]] && play_active && !sweep_active)
       vel_ready <= 1'b0;
-    else if (sweep_active || ready_level == 0)
+    else if (sweep_active || (ready_level == 0 && ready_period == 0))
       vel_ready <= 1'b1;
+    else if (ready_period != 0)
+      vel_ready <= (cycle % ready_period) < ready_high;
     else
       vel_ready <= (ready_rng[7:4] < ready_level);
     scan_in <= ready_rng[15:8];
@@ -361,7 +373,7 @@ module doppler_engine_tb;
         params[w] = 32'hffffffff;
       $sformat(path, "tests/cases/%0s/params.hex", name);
       $readmemh(path, params);
-      if (params[1] == 32'hffffffff || params[7] == 32'hffffffff) begin
+      if (params[1] == 32'hffffffff || params[9] == 32'hffffffff) begin
         $display("BENCH FAIL case %0s: params.hex missing or short", name);
         $finish;
       end
@@ -372,8 +384,11 @@ module doppler_engine_tb;
       n_ring = params[4];
       ready_level = params[5];
       n_resets = params[6];
+      ready_period = params[8][31:16];
+      ready_high = params[8][15:0];
+      n_nowait = params[9];
       if (n_ascan_words >= ASCAN_WORDS || n_vel >= VEL_WORDS || n_tables >= TABLES ||
-          n_ring >= RING_WORDS || n_resets >= RESET_WORDS) begin
+          n_ring >= RING_WORDS || n_resets >= RESET_WORDS || n_nowait >= NOWAIT_WORDS) begin
         $display("BENCH FAIL case %0s is larger than the bench memories", name);
         $finish;
       end
@@ -435,6 +450,18 @@ module doppler_engine_tb;
         $finish;
       end
 
+      nowait_words[n_nowait] = SENTINEL[31:0];
+      if (n_nowait > 0) begin
+        nowait_words[n_nowait - 1] = SENTINEL[31:0];
+        $sformat(path, "tests/cases/%0s/nowait.hex", name);
+        $readmemh(path, nowait_words);
+      end
+      if (nowait_words[n_nowait] != SENTINEL[31:0] ||
+          (n_nowait > 0 && nowait_words[n_nowait - 1] == SENTINEL[31:0])) begin
+        $display("BENCH FAIL case %0s: nowait.hex does not hold %0d B-scans", name, n_nowait);
+        $finish;
+      end
+
       // tile times are checked where the case holds them, unless +tiles=off
       for (w = 0; w < TILE_WORDS; w = w + 1)
         tile_words[w] = SENTINEL;
@@ -462,6 +489,7 @@ module doppler_engine_tb;
         bscan_vel_beats[b] = 0;
         bscan_vel_end[b] = 0;
         bscan_table[b] = -1;
+        bscan_nowait[b] = 1'b0;
       end
       n = -1;
       b = -1;
@@ -502,7 +530,7 @@ module doppler_engine_tb;
       n_bscans = b + 1;
 
       // B-scan lengths that never hold ascan_ready at the line rate
-      case_steady = line_period >= LINE_RATE_PERIOD && ready_level == 0 && n_resets == 0;
+      case_steady = line_period >= LINE_RATE_PERIOD && ready_level == 0 && ready_period == 0 && n_resets == 0;
       for (w = 0; w < n_ascans; w = w + 1)
         if (ascan_length[w] != 512)
           case_steady = 1'b0;
@@ -512,6 +540,14 @@ module doppler_engine_tb;
       if (n_bscans != params[7]) begin
         $display("BENCH FAIL case %0s: params.hex gives %0d B-scans, ascan.hex has %0d", name, params[7], n_bscans);
         $finish;
+      end
+
+      for (w = 0; w < n_nowait; w = w + 1) begin
+        if (nowait_words[w] >= n_bscans) begin
+          $display("BENCH FAIL case %0s: nowait.hex names B-scan %0d of %0d", name, nowait_words[w], n_bscans);
+          $finish;
+        end
+        bscan_nowait[nowait_words[w]] = 1'b1;
       end
 
       for (w = 0; w < n_vel; w = w + 1) begin
@@ -544,6 +580,8 @@ module doppler_engine_tb;
       $display("INFO case %0s: %0d A-scans in %0d B-scans, %0d beats, %0d flow tables, %0d ring frames, %0d resets, line period %0d, vel_ready %0d/16",
                name, n_ascans, n_bscans, n_vel, n_tables, n_ring, n_resets, line_period,
                ready_level == 0 ? 16 : ready_level);
+      if (ready_period != 0)
+        $display("INFO case %0s: vel_ready high %0d cycles in every %0d", name, ready_high, ready_period);
     end
   endtask
 
@@ -641,6 +679,7 @@ module doppler_engine_tb;
         if (current_ascan >= 0 && current_beats == 512 && ascan_length[current_ascan] == 512 &&
             current_resets == core_resets) begin
           ascan_last_cycle[current_ascan] = cycle;
+          ascan_last_stalls[current_ascan] = output_stalls;
           value = 1024.0 / (cycle - current_first_cycle + 1);
           if (value < rate_min)
             rate_min = value;
@@ -745,6 +784,16 @@ module doppler_engine_tb;
                   error_seen;
                 end
               end
+
+              // at the line rate with vel_ready high the unwrapper is idle when a full tile completes
+              if (line_period >= LINE_RATE_PERIOD && ready_level == 0 && ready_period == 0 &&
+                  cycle - ascan_last_cycle[last_ascan] > TILE_LIMIT + output_stalls - ascan_last_stalls[last_ascan]) begin
+                $display("BENCH FAIL case %0s: B-scan %0d tile %0d took %0d cycles from its last input beat to its first output beat, limit %0d with %0d output stall cycles",
+                         loaded_name, b, tile, cycle - ascan_last_cycle[last_ascan],
+                         TILE_LIMIT + output_stalls - ascan_last_stalls[last_ascan],
+                         output_stalls - ascan_last_stalls[last_ascan]);
+                error_seen;
+              end
               tiles_timed = tiles_timed + 1;
               if (value > unwrap_max)
                 unwrap_max = value;
@@ -792,6 +841,13 @@ module doppler_engine_tb;
         if (bscan_low > limit) begin
           $display("BENCH FAIL case %0s: ascan_ready low %0d cycles at the start of B-scan %0d, limit %0d, cycle %0d",
                    loaded_name, bscan_low, b, limit, cycle);
+          error_seen;
+        end
+        if (bscan_nowait[b])
+          nowait_checked = nowait_checked + 1;
+        if (bscan_nowait[b] && bscan_low > output_stalls - bscan_watch_stalls) begin
+          $display("BENCH FAIL case %0s: ascan_ready low %0d cycles at the start of B-scan %0d, which may wait only for held output (%0d cycles), cycle %0d",
+                   loaded_name, bscan_low, b, output_stalls - bscan_watch_stalls, cycle);
           error_seen;
         end
         if (case_steady && output_stalls == 0 && bscan_low != 0) begin
@@ -1083,17 +1139,21 @@ module doppler_engine_tb;
     begin
       any = 1'b0;
       commit = 1'b0;
-      while (ring_hex_ptr < n_ring && ring_words[ring_hex_ptr][63:48] <= n) begin
-        if (!any) begin
-          ring_acquire;
-          any = 1'b1;
-        end
+      while (ring_hex_ptr < n_ring && (ring_words[ring_hex_ptr][33] || ring_words[ring_hex_ptr][63:48] <= n)) begin
         frame = ring_words[ring_hex_ptr];
-        rng = xorshift(rng);
-        ring_frame(frame[31:16], frame[15:0], frame[32], rng[2:0] == 3'd0, 1'b0, tag);
-        if (frame[31:16] == {2'b00, 6'd1, 8'h01})
-          commit = 1'b1;
         ring_hex_ptr = ring_hex_ptr + 1;
+
+        // frames timed in a reset are sent by the reset
+        if (!frame[33]) begin
+          if (!any) begin
+            ring_acquire;
+            any = 1'b1;
+          end
+          rng = xorshift(rng);
+          ring_frame(frame[31:16], frame[15:0], frame[32], rng[2:0] == 3'd0, 1'b0, tag);
+          if (frame[31:16] == {2'b00, 6'd1, 8'h01})
+            commit = 1'b1;
+        end
       end
       if (any) begin
         if (commit) begin
@@ -1193,6 +1253,30 @@ module doppler_engine_tb;
     end
   endtask
 
+  // ring.hex frames timed in ns after reset r begins, each sent whole before the reset ends
+  task automatic issue_reset_frames(input integer r, input integer length_ns);
+    reg [63:0] frame;
+    integer f;
+    integer tag;
+    begin
+      for (f = 0; f < n_ring; f = f + 1) begin
+        frame = ring_words[f];
+        if (frame[33] && frame[63:48] == r) begin
+          if (reset_time + frame[47:36] > $realtime)
+            #(reset_time + frame[47:36] - $realtime);
+          ring_acquire;
+          ring_frame(frame[31:16], frame[15:0], frame[32], 1'b0, 1'b0, tag);
+          ring_release;
+          if ($realtime - reset_time > length_ns) begin
+            $display("BENCH FAIL ring frame timed %0d ns into reset %0d ended after the reset, at %0.1f ns",
+                     frame[47:36], r, $realtime - reset_time);
+            error_seen;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic play_resets;
     integer r;
     integer n;
@@ -1211,7 +1295,10 @@ module doppler_engine_tb;
         if (!play_abort) begin
           $display("INFO reset %0d (core %b, ring %b, %0d ns) at A-scan %0d + %0d cycles, cycle %0d", r,
                    entry[0], entry[1], entry[31:16], n, entry[47:32], cycle);
-          apply_reset(entry[0], entry[1], entry[31:16] * 1000, 1'b0);
+          reset_begin(entry[0], entry[1], 1'b0);
+          issue_reset_frames(r, entry[31:16]);
+          #(entry[31:16] - ($realtime - reset_time));
+          reset_finish(entry[0], entry[1]);
         end
         r = r + 1;
       end
@@ -1572,6 +1659,7 @@ module doppler_engine_tb;
       bscan_watch_done = 1'b0;
       bscan_wait_max = 0;
       bscan_waits = 0;
+      nowait_checked = 0;
       rate_min = 1.0e9;
       rate_ascans = 0;
       unwrap_max = 0.0;
@@ -1591,6 +1679,7 @@ module doppler_engine_tb;
         table_seq[b] = 0;
       for (b = 0; b < ASCANS; b = b + 1) begin
         ascan_last_cycle[b] = -1;
+        ascan_last_stalls[b] = 0;
         beat0_cycle[b] = 0;
       end
       shadow_reset;
@@ -1727,6 +1816,11 @@ module doppler_engine_tb;
         end
         $display("INFO case %0s: %0d beats checked, %0d skipped after resets, %0d flow tables checked, %0d skipped, %0d bench ring frames",
                  loaded_name, beats_checked, beats_skipped, tables_checked, tables_skipped, frames_sent);
+        if (mode == 0 && nowait_checked != n_nowait) begin
+          $display("BENCH FAIL case %0s: %0d of the %0d B-scan starts of nowait.hex checked", loaded_name,
+                   nowait_checked, n_nowait);
+          error_seen;
+        end
         if (tile_check && mode == 0 && tiles_timed != n_tile_words) begin
           $display("BENCH FAIL case %0s: %0d tiles timed, tiles.hex records %0d", loaded_name, tiles_timed, n_tile_words);
           error_seen;
@@ -1934,9 +2028,12 @@ module doppler_engine_tb;
     n_tables = 0;
     n_ring = 0;
     n_resets = 0;
+    n_nowait = 0;
     n_ascans = 0;
     n_bscans = 0;
     ready_level = 0;
+    ready_period = 0;
+    ready_high = 0;
     line_period = 0;
     for (i = 0; i < TAGS; i = i + 1) begin
       resp_done[i] = 1'b0;
@@ -1985,6 +2082,18 @@ module doppler_engine_tb;
     play(0);
     if (is_test("workload"))
       print_figures;
+
+    // a second case after both resets, with the reset counts of a fresh start
+    if ($value$plusargs("next=%s", next_name)) begin
+      apply_reset(1'b1, 1'b1, 100000, 1'b1);
+      repeat (20)
+        @(negedge ring_clk);
+      core_resets = 0;
+      ring_resets = 0;
+      load_case(next_name);
+      cycle_limit = cycle + 3000000 + 3 * n_ascans * (line_period > 600 ? line_period : 600);
+      play(0);
+    end
 
     if (is_test("resets")) begin
       sweep;
