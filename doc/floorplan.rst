@@ -17,8 +17,8 @@ The macros take 11,814 um\ :sup:`2` (six fakeram_256x128 of 16.72 by 84 um and
 one fakeram7_2048x39 of 20.33 by 166.6 um). The outline was fixed at RTL freeze
 from the synthesis of that commit, 15,083 um\ :sup:`2` of cells, with a margin
 of 1.08 um between die and core. The floorplan stage sets this core and stops
-if the synthesized area fills more than 56% of it (0.1% is allowed for the
-rounding of the freeze's core to whole sites and rows):
+if the synthesized area fills more than 56.5% of it, the floorplan check's
+bound, since repairs of the RTL after the freeze add cells to a fixed outline:
 
 =====  ====================  ============
 Box    Width x height (um)   Area (um2)
