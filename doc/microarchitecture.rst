@@ -256,13 +256,18 @@ a refill is chosen without comparing slots. The write buffer is a ring of ten
 entries. Free slots form a list linked through the ``next`` field, with a count
 of never-used slots, so nothing is initialized at reset.
 
-A 14-line cache of tile words serves the neighbour checks. Words are fetched for
-the next two heads of the top level, for each pop's first push and for the next
-word down a column. The look-ahead is a register that steps on with a pop from the
+A 12-line cache of tile words serves the neighbour checks. Words are fetched for
+the next two heads of the top level and for the next word down a column. A pop's
+pushes are not fetched ahead, since those lookups would take the second lookup
+port from the heads. The look-ahead is a register that steps on with a pop from the
 top level and takes a refill's entry as it lands. Each line holds an open bit for
 every pixel, set when the pixel is unqueued and at or above the floor, so a
 candidate needs no compare after the read. Victims are chosen a cycle ahead, and
-one that a lookup hits in the cycle of its use waits. A dirty victim's word is
+one that a lookup hits in the cycle of its use waits. The victims are the lowest
+and the highest line that is neither in use nor being filled. This fixed order
+keeps most lines in place when more words are in use than there are lines, as
+when the flood runs down several columns at once, where a rotating order would
+replace every line in turn. A dirty victim's word is
 copied to the write-back register in the next cycle, and that word is not fetched
 again until it has been written.
 

@@ -109,7 +109,7 @@ so it cannot give these counts. Only the workload holds a ``tiles.hex``.
 ===========  ======  ======  ======  ======  ======  ======
 Workload     B0 T0   B0 T1   B1 T0   B1 T1   B2 T0   B2 T1
 ===========  ======  ======  ======  ======  ======  ======
-Tile cycles  11,872  9,898   11,294  9,635   12,241  10,066
+Tile cycles  11,748  10,004  11,459  9,624   12,170  10,142
 ===========  ======  ======  ======  ======  ======  ======
 
 Flow control

@@ -11,9 +11,8 @@ BAND = 256
 WORDS = 32
 LEVELS = 8
 QUEUE_ENTRIES = 2048
-LINES = 14
+LINES = 12
 HINTS = 2
-PUSH_HINT_DELAY = 1
 STREAM_HINT_DELAY = 2
 HEAD_LOOKAHEAD = 2
 TAG_DEPTH = 2
@@ -84,7 +83,6 @@ class Line:
         self.pending = False
         self.arrival = 0
         self.dirty = False
-        self.used = False
         self.data = None
 
 
@@ -124,7 +122,6 @@ class Unwrapper:
         self.live = 0
 
         self.lines = [Line() for _ in range(LINES)]
-        self.victim = 0
         self.write_backs = {}
         self.held = set()
         self.bank_returns = []
@@ -315,8 +312,8 @@ class Unwrapper:
                 index = self.find(word)
                 if index is not None:
                     protected.add(index)
-                    self.lines[index].used = True
         captured = False
+        allocations = 0
         for words in groups:
             for word in words:
                 if self.find(word) is not None:
@@ -324,17 +321,10 @@ class Unwrapper:
                 bank, address = bank_address(self.pair, word[0], word[1])
                 if bank in self.bank_busy:
                     continue
-                order = [(self.victim + step) % LINES for step in range(LINES)]
-                candidates = [index for index in order if index not in protected]
+                candidates = [index for index in range(LINES) if index not in protected]
                 if not candidates:
                     return
-                unused = [index for index in candidates if not self.lines[index].used]
-                if unused:
-                    victim = unused[0]
-                else:
-                    victim = candidates[0]
-                    for line in self.lines:
-                        line.used = False
+                victim = candidates[-1] if allocations else candidates[0]
                 line = self.lines[victim]
                 if line.dirty and (captured or line.tag[0] & 1 in self.held):
                     continue
@@ -344,9 +334,8 @@ class Unwrapper:
                 line.tag = word
                 line.pending = True
                 line.dirty = False
-                line.used = True
                 protected.add(victim)
-                self.victim = (victim + 1) % LINES
+                allocations += 1
                 self.stats['fetches'] += 1
                 self.bank_read(bank, address, ('line', victim))
 
@@ -380,8 +369,6 @@ class Unwrapper:
                 line.data[neighbour_depth & 7] |= 1 << 15
                 line.dirty = True
                 self.fresh[quality] += 1
-            if pushes:
-                self.hint(pushes[0][0], pushes[0][1], PUSH_HINT_DELAY)
             pop.pushes = pushes + [None]
         elif not self.append_ready(pop.pushes[:-1]):
             return False
@@ -812,7 +799,7 @@ def main():
     print(f'Word cache of {LINES} lines, {HINTS}-entry hint stack, look-ahead over the next {HEAD_LOOKAHEAD} heads of the top level,')
     print(f'{CHAINS} interleaved chains a level, each with its head in flops, {WRITE_QUEUE}-entry queue write buffer,')
     print(f'{SLOT_BUFFER}-slot buffer. Bank and queue reads return {BANK_LATENCY} cycles after the decision.')
-    print(f'A push hint is usable {PUSH_HINT_DELAY} cycle after its check, a stream hint {STREAM_HINT_DELAY} cycles after its selection,')
+    print(f'Victims are the lowest and the highest free line. A stream hint is usable {STREAM_HINT_DELAY} cycles after its selection,')
     print('and the look-ahead is a register that follows pops and refills at once and appends a cycle later.')
     print()
     for name, text, _, _, _, _ in cases:

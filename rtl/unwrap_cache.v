@@ -9,10 +9,10 @@ module unwrap_cache (
   input  wire [39:0]  lookup_b_words,
   output wire         lookup_a_found,
   output wire         lookup_a_ready,
-  output wire [55:0]  lookup_a_lines,
+  output wire [47:0]  lookup_a_lines,
 
   input  wire [7:0]   floor_ok,
-  input  wire [13:0]  protect,
+  input  wire [11:0]  protect,
   input  wire [1:0]   side_free,
   input  wire         flush,
   output wire         flush_done,
@@ -34,27 +34,27 @@ module unwrap_cache (
   input  wire [3:0]   fill_line1,
   input  wire [127:0] fill_data0,
   input  wire [127:0] fill_data1,
-  output wire [13:0]  line_ready,
+  output wire [11:0]  line_ready,
 
   input  wire         mark_enable,
-  input  wire [13:0]  mark_own,
+  input  wire [11:0]  mark_own,
   input  wire [7:0]   mark_lane,
   input  wire [2:0]   mark_turns,
-  input  wire [13:0]  mark_up,
+  input  wire [11:0]  mark_up,
   input  wire [7:0]   mark_up_lane,
-  input  wire [13:0]  mark_down,
+  input  wire [11:0]  mark_down,
   input  wire [7:0]   mark_down_lane,
-  input  wire [13:0]  mark_left,
-  input  wire [13:0]  mark_right,
+  input  wire [11:0]  mark_left,
+  input  wire [11:0]  mark_right,
 
-  input  wire [13:0]  read_own,
+  input  wire [11:0]  read_own,
   input  wire [7:0]   read_lane,
-  input  wire [13:0]  read_up,
+  input  wire [11:0]  read_up,
   input  wire [7:0]   read_up_lane,
-  input  wire [13:0]  read_down,
+  input  wire [11:0]  read_down,
   input  wire [7:0]   read_down_lane,
-  input  wire [13:0]  read_left,
-  input  wire [13:0]  read_right,
+  input  wire [11:0]  read_left,
+  input  wire [11:0]  read_right,
   output reg  [3:0]   nibble_up,
   output reg  [3:0]   nibble_down,
   output reg  [3:0]   nibble_left,
@@ -64,46 +64,44 @@ module unwrap_cache (
 );
 
   // twelve lines of one bank word each, tag {tile column, word}
-  reg [8:0]   tag [0:13];
-  reg [13:0]  valid;
-  reg [13:0]  pending;
-  reg [13:0]  dirty;
-  reg [13:0]  used;
-  reg [127:0] data [0:13];
+  reg [8:0]   tag [0:11];
+  reg [11:0]  valid;
+  reg [11:0]  pending;
+  reg [11:0]  dirty;
+  reg [127:0] data [0:11];
 
   // a pixel is open when it is not queued and its quality is at least the floor
-  reg [7:0]   open [0:13];
-  reg [3:0]   pointer;
+  reg [7:0]   open [0:11];
 
-  wire [13:0] present = valid | pending;
+  wire [11:0] present = valid | pending;
 
   assign line_ready = valid
-                    | ({13'd0, fill_valid[0]} << fill_line0)
-                    | ({13'd0, fill_valid[1]} << fill_line1);
+                    | ({11'd0, fill_valid[0]} << fill_line0)
+                    | ({11'd0, fill_valid[1]} << fill_line1);
 
   // a dirty victim's word is captured in the next cycle, while the line still holds it
   reg        capture_pending;
   reg [3:0]  capture_index;
   reg [8:0]  capture_tag;
 
-  reg [13:0] hit_a [0:3];
-  reg [13:0] hit_b [0:3];
+  reg [11:0] hit_a [0:3];
+  reg [11:0] hit_b [0:3];
   reg [3:0]  needed_a;
   reg [3:0]  needed_b;
   reg [3:0]  found_a;
   reg [3:0]  ready_a;
   reg [3:0]  miss_a;
   reg [3:0]  miss_b;
-  reg [13:0] hits;
+  reg [11:0] hits;
 
   always @* begin : tag_match
     integer i;
     integer j;
-    hits = 14'd0;
+    hits = 12'd0;
     for (j = 0; j < 4; j = j + 1) begin
       needed_a[j] = lookup_a_words[10 * j + 9];
       needed_b[j] = lookup_b_words[10 * j + 9];
-      for (i = 0; i < 14; i = i + 1) begin
+      for (i = 0; i < 12; i = i + 1) begin
         hit_a[j][i] = needed_a[j] & present[i] & (tag[i] == lookup_a_words[10 * j +: 9]);
         hit_b[j][i] = needed_b[j] & present[i] & (tag[i] == lookup_b_words[10 * j +: 9]);
       end
@@ -152,17 +150,16 @@ module unwrap_cache (
   // victims are chosen a cycle ahead from registered state. One that a lookup hits in
   // the cycle of its use waits, so no line is replaced under a lookup.
   reg        victim_valid0;
-  reg [13:0] victim_line0;
+  reg [11:0] victim_line0;
   reg [3:0]  victim_index0;
   reg        victim_valid1;
-  reg [13:0] victim_line1;
+  reg [11:0] victim_line1;
   reg [3:0]  victim_index1;
-  reg        victim_fresh;
-  reg [13:0] hits_held;
+  reg [11:0] hits_held;
 
   wire [1:0] capture_side = {capture_pending & capture_tag[5], capture_pending & ~capture_tag[5]};
 
-  wire [13:0] closed = protect | pending | hits;
+  wire [11:0] closed = protect | pending | hits;
   wire        open0 = victim_valid0 & ~|(victim_line0 & closed);
   wire        open1 = victim_valid1 & ~|(victim_line1 & closed);
   reg  [1:0]  victim_dirty;
@@ -174,7 +171,7 @@ module unwrap_cache (
     victim_dirty = 2'b00;
     victim_tag0 = 9'd0;
     victim_tag1 = 9'd0;
-    for (i = 0; i < 14; i = i + 1) begin
+    for (i = 0; i < 12; i = i + 1) begin
       victim_dirty[0] = victim_dirty[0] | victim_line0[i] & dirty[i];
       victim_dirty[1] = victim_dirty[1] | victim_line1[i] & dirty[i];
       victim_tag0 = victim_tag0 | {9{victim_line0[i]}} & tag[i];
@@ -191,7 +188,7 @@ module unwrap_cache (
   wire        open_side1 = second1 ? open1 & ~busy1 : open0 & ~busy0;
   wire        dirty_side1 = second1 ? victim_dirty[1] : victim_dirty[0];
   wire [3:0]  victim1 = second1 ? victim_index1 : victim_index0;
-  wire [13:0] victim1_line = second1 ? victim_line1 : victim_line0;
+  wire [11:0] victim1_line = second1 ? victim_line1 : victim_line0;
   wire [8:0]  victim1_tag = second1 ? victim_tag1 : victim_tag0;
 
   wire allocate0 = want[0] & side_free[0] & open0 & ~busy0;
@@ -199,82 +196,56 @@ module unwrap_cache (
   wire allocate1 = want[1] & side_free[1] & open_side1 & ~(dirty0 & dirty_side1);
   wire dirty1 = allocate1 & dirty_side1;
 
-  // the first open line from the pointer on, and the last one before it
-  function automatic [4:0] first_from;
-    input [13:0] lines;
-    input [3:0]  start;
-    reg found;
-    reg [3:0] index;
+  // victims are the lowest and the highest open line. A fixed order keeps most lines in
+  // place when the words in use outnumber the lines, as when the flood runs down several
+  // columns at once, where a rotating order would replace every line in turn.
+  function automatic [4:0] lowest;
+    input [11:0] lines;
     integer n;
     begin
-      found = 1'b0;
-      index = 4'd0;
-      for (n = 13; n >= 0; n = n - 1) begin
-        if (lines[n] && n >= start) begin
-          found = 1'b1;
-          index = n;
+      lowest = 5'd0;
+      for (n = 11; n >= 0; n = n - 1) begin
+        if (lines[n]) begin
+          lowest[4] = 1'b1;
+          lowest[3:0] = n;
         end
       end
-      if (!found) begin
-        for (n = 13; n >= 0; n = n - 1) begin
-          if (lines[n]) begin
-            found = 1'b1;
-            index = n;
-          end
-        end
-      end
-      first_from = {found, index};
     end
   endfunction
 
-  function automatic [4:0] last_before;
-    input [13:0] lines;
-    input [3:0]  start;
-    reg found;
-    reg [3:0] index;
+  function automatic [4:0] highest;
+    input [11:0] lines;
     integer n;
     begin
-      found = 1'b0;
-      index = 4'd0;
-      for (n = 0; n < 14; n = n + 1) begin
-        if (lines[n] && n >= start) begin
-          found = 1'b1;
-          index = n;
+      highest = 5'd0;
+      for (n = 0; n < 12; n = n + 1) begin
+        if (lines[n]) begin
+          highest[4] = 1'b1;
+          highest[3:0] = n;
         end
       end
-      for (n = 0; n < 14; n = n + 1) begin
-        if (lines[n] && n < start) begin
-          found = 1'b1;
-          index = n;
-        end
-      end
-      last_before = {found, index};
     end
   endfunction
 
-  wire [13:0] open_lines = ~(protect | pending | hits_held | victim_line0 | victim_line1);
-  wire [13:0] fresh_lines = open_lines & ~used;
-  wire        any_fresh = |fresh_lines;
-  wire [13:0] pool = any_fresh ? fresh_lines : open_lines;
-  wire [4:0]  choice_first = first_from(pool, pointer);
-  wire [4:0]  choice_second = last_before(pool, pointer);
+  wire [11:0] open_lines = ~(protect | pending | hits_held | victim_line0 | victim_line1);
+  wire [4:0]  choice_first = lowest(open_lines);
+  wire [4:0]  choice_second = highest(open_lines);
   wire        second_valid = choice_second[4] & (choice_second[3:0] != choice_first[3:0]);
 
   always @(posedge clk) begin
     if (core_rst || clear) begin
       victim_valid0 <= 1'b0;
       victim_valid1 <= 1'b0;
-      victim_line0 <= 14'd0;
-      victim_line1 <= 14'd0;
+      victim_line0 <= 12'd0;
+      victim_line1 <= 12'd0;
     end else begin
       victim_valid0 <= choice_first[4];
       victim_valid1 <= second_valid;
-      victim_line0 <= {13'd0, choice_first[4]} << choice_first[3:0];
-      victim_line1 <= {13'd0, second_valid} << choice_second[3:0];
+      victim_line0 <= {11'd0, choice_first[4]} << choice_first[3:0];
+      victim_line1 <= {11'd0, second_valid} << choice_second[3:0];
     end
     victim_index0 <= choice_first[3:0];
     victim_index1 <= choice_second[3:0];
-    victim_fresh <= any_fresh;
     hits_held <= hits;
   end
 
@@ -286,7 +257,7 @@ module unwrap_cache (
     integer i;
     flush_found = 1'b0;
     flush_line = 4'd0;
-    for (i = 13; i >= 0; i = i - 1) begin
+    for (i = 11; i >= 0; i = i - 1) begin
       if (dirty[i] && !capture_side[tag[i][5]]) begin
         flush_found = 1'b1;
         flush_line = i;
@@ -295,8 +266,8 @@ module unwrap_cache (
   end
 
   wire        capture = flush ? flush_found : (dirty0 | dirty1);
-  wire [13:0] capture_line = flush ? {13'd0, flush_found} << flush_line
-                           : dirty0 ? victim_line0 : dirty1 ? victim1_line : 14'd0;
+  wire [11:0] capture_line = flush ? {11'd0, flush_found} << flush_line
+                           : dirty0 ? victim_line0 : dirty1 ? victim1_line : 12'd0;
 
   assign fetch_valid = {allocate1, allocate0};
   assign fetch_address0 = {want_word[0][8:6], want_word[0][4:0]};
@@ -341,25 +312,19 @@ module unwrap_cache (
   assign flush_done = ~|dirty & ~|pending & ~|write_back_valid & ~capture_pending;
 
   // line state
-  wire [13:0] allocated = (allocate0 ? victim_line0 : 14'd0) | (allocate1 ? victim1_line : 14'd0);
-  wire [13:0] fill0 = {13'd0, fill_valid[0]} << fill_line0;
-  wire [13:0] fill1 = {13'd0, fill_valid[1]} << fill_line1;
-  wire [13:0] marked = {14{mark_enable}} & (mark_own | mark_up | mark_down | mark_left | mark_right);
+  wire [11:0] allocated = (allocate0 ? victim_line0 : 12'd0) | (allocate1 ? victim1_line : 12'd0);
+  wire [11:0] fill0 = {11'd0, fill_valid[0]} << fill_line0;
+  wire [11:0] fill1 = {11'd0, fill_valid[1]} << fill_line1;
+  wire [11:0] marked = {12{mark_enable}} & (mark_own | mark_up | mark_down | mark_left | mark_right);
 
   always @(posedge clk) begin : line_state
     integer i;
     if (core_rst || clear) begin
-      valid <= 14'd0;
-      pending <= 14'd0;
-      dirty <= 14'd0;
-      used <= 14'd0;
-      pointer <= 4'd0;
+      valid <= 12'd0;
+      pending <= 12'd0;
+      dirty <= 12'd0;
     end else begin
-      if (!victim_fresh && (allocate0 || allocate1))
-        used <= hits | allocated;
-      else
-        used <= used | hits | allocated;
-      for (i = 0; i < 14; i = i + 1) begin
+      for (i = 0; i < 12; i = i + 1) begin
         if (fill0[i] || fill1[i]) begin
           valid[i] <= 1'b1;
           pending[i] <= 1'b0;
@@ -374,10 +339,6 @@ module unwrap_cache (
           dirty[i] <= 1'b0;
         end
       end
-      if (allocate1)
-        pointer <= (victim1 == 4'd13) ? 4'd0 : victim1 + 4'd1;
-      else if (allocate0)
-        pointer <= (victim_index0 == 4'd13) ? 4'd0 : victim_index0 + 4'd1;
     end
   end
 
@@ -395,7 +356,7 @@ module unwrap_cache (
   always @(posedge clk) begin : line_data
     integer i;
     integer j;
-    for (i = 0; i < 14; i = i + 1) begin
+    for (i = 0; i < 12; i = i + 1) begin
       if (allocate0 && victim_line0[i])
         tag[i] <= want_word[0];
       if (allocate1 && victim1_line[i])
@@ -431,7 +392,7 @@ module unwrap_cache (
     nibble_right = 4'd0;
     open_now = 4'd0;
     own_phase = 12'd0;
-    for (i = 0; i < 14; i = i + 1) begin
+    for (i = 0; i < 12; i = i + 1) begin
       for (j = 0; j < 8; j = j + 1) begin
         nibble_up = nibble_up | ({4{read_up[i] & read_up_lane[j]}} & data[i][16 * j + 12 +: 4]);
         nibble_down = nibble_down | ({4{read_down[i] & read_down_lane[j]}} & data[i][16 * j + 12 +: 4]);

@@ -129,22 +129,22 @@ module unwrapper (
 
   // a word is ready when no line is named for it, or its line is ready
   function automatic lines_ready;
-    input [55:0] lines;
-    input [13:0] ready;
+    input [47:0] lines;
+    input [11:0] ready;
     integer n;
     begin
       lines_ready = 1'b1;
       for (n = 0; n < 4; n = n + 1) begin
-        if (lines[14 * n +: 14] != 14'd0 && (lines[14 * n +: 14] & ready) == 14'd0)
+        if (lines[12 * n +: 12] != 12'd0 && (lines[12 * n +: 12] & ready) == 12'd0)
           lines_ready = 1'b0;
       end
     end
   endfunction
 
-  function automatic [13:0] line_union;
-    input [55:0] lines;
+  function automatic [11:0] line_union;
+    input [47:0] lines;
     begin
-      line_union = lines[13:0] | lines[27:14] | lines[41:28] | lines[55:42];
+      line_union = lines[11:0] | lines[23:12] | lines[35:24] | lines[47:36];
     end
   endfunction
 
@@ -264,8 +264,8 @@ module unwrapper (
   reg  [39:0] lookup_b_words;
   wire        lookup_a_found;
   wire        lookup_a_ready;
-  wire [55:0] lookup_a_lines;
-  wire [13:0] protect;
+  wire [47:0] lookup_a_lines;
+  wire [11:0] protect;
   wire [1:0]  side_free;
   wire        flush_done;
   wire [1:0]  fetch_valid;
@@ -283,7 +283,7 @@ module unwrapper (
   wire [3:0]  fill_line1;
   wire [127:0] side_data0;
   wire [127:0] side_data1;
-  wire [13:0] line_ready;
+  wire [11:0] line_ready;
   wire        mark_enable;
   wire [3:0]  nibble_up;
   wire [3:0]  nibble_down;
@@ -293,21 +293,21 @@ module unwrapper (
   wire [11:0] own_phase;
 
   // line-read stage selects, one-hot
-  reg  [13:0] l_own;
-  reg  [13:0] l_up;
-  reg  [13:0] l_down;
-  reg  [13:0] l_left;
-  reg  [13:0] l_right;
+  reg  [11:0] l_own;
+  reg  [11:0] l_up;
+  reg  [11:0] l_down;
+  reg  [11:0] l_left;
+  reg  [11:0] l_right;
   reg  [7:0]  l_lane;
   reg  [7:0]  l_up_lane;
   reg  [7:0]  l_down_lane;
 
   // check stage marks, one-hot and already limited to the pushes made
-  reg  [13:0] c_own;
-  reg  [13:0] c_up;
-  reg  [13:0] c_down;
-  reg  [13:0] c_left;
-  reg  [13:0] c_right;
+  reg  [11:0] c_own;
+  reg  [11:0] c_up;
+  reg  [11:0] c_down;
+  reg  [11:0] c_left;
+  reg  [11:0] c_right;
   reg  [3:0]  c_allowed;
   reg  [7:0]  c_lane;
   reg  [7:0]  c_up_lane;
@@ -350,12 +350,12 @@ module unwrapper (
     .mark_own(c_own),
     .mark_lane(c_lane),
     .mark_turns(c_turns),
-    .mark_up(c_allowed[0] ? c_up : 14'd0),
+    .mark_up(c_allowed[0] ? c_up : 12'd0),
     .mark_up_lane(c_up_lane),
-    .mark_down(c_allowed[1] ? c_down : 14'd0),
+    .mark_down(c_allowed[1] ? c_down : 12'd0),
     .mark_down_lane(c_down_lane),
-    .mark_left(c_allowed[2] ? c_left : 14'd0),
-    .mark_right(c_allowed[3] ? c_right : 14'd0),
+    .mark_left(c_allowed[2] ? c_left : 12'd0),
+    .mark_right(c_allowed[3] ? c_right : 12'd0),
     .read_own(l_own),
     .read_lane(l_lane),
     .read_up(l_up),
@@ -411,7 +411,7 @@ module unwrapper (
   reg  [1:0]   t_valid;
   reg  [27:0]  t_entry [0:1];
   reg  [1:0]   t_found;
-  reg  [55:0]  t_lines [0:1];
+  reg  [47:0]  t_lines [0:1];
   reg          t_head;
   reg          l_valid;
   reg          l_free;
@@ -426,7 +426,7 @@ module unwrapper (
   reg  [4:0]   c_reference;
   reg  [11:0]  c_phase;
   reg  [1:0]   c_step;
-  reg  [13:0]  c_lines;
+  reg  [11:0]  c_lines;
   reg  [2:0]   c_candidates;
   reg  [3:0]   c_room;
   reg  [11:0]  live;
@@ -439,8 +439,6 @@ module unwrapper (
   reg          c_rest_same;
   reg  [11:0]  c_rest_pixel0;
   reg  [11:0]  c_rest_pixel1;
-  reg          c_hint;
-  reg  [11:0]  c_hint_pixel;
 
   // the append command: a pair of the check stage, or one seed push
   reg  [1:0]   push_valid;
@@ -459,7 +457,7 @@ module unwrapper (
   wire       target_any = target_head | target_other;
   wire       target_place = target_head ? t_head : t_other;
   wire [27:0] head_entry = t_entry[t_head];
-  wire [55:0] lines_now = t_found[t_head] ? t_lines[t_head] : lookup_a_lines;
+  wire [47:0] lines_now = t_found[t_head] ? t_lines[t_head] : lookup_a_lines;
   wire       ready_head = t_valid[t_head] & (t_found[t_head] ? lines_ready(t_lines[t_head], line_ready)
                                                           : target_head & lookup_a_found & lookup_a_ready);
 
@@ -602,8 +600,8 @@ module unwrapper (
     end
   endfunction
 
-  // hints: the first push of the pop in the check stage, and the next word of a pop that
-  // follows its predecessor down or up a column
+  // hints: the next word of a pop that follows its predecessor down or up a column. A
+  // pop's pushes give none, since their lookups would take port B from the queue heads.
   reg  [11:0] hint [0:1];
   reg  [1:0]  hint_count;
   reg  [11:0] latest_pixel;
@@ -611,9 +609,6 @@ module unwrapper (
   reg         latest_valid;
   reg         last_valid;
   reg         latest_new;
-
-  wire        push_hint = c_valid & c_first & c_hint;
-  wire [11:0] push_hint_pixel = c_hint_pixel;
 
   wire        same_column = last_valid & (last_pixel[11:8] == latest_pixel[11:8]);
   wire        going_down = same_column & (last_pixel[7:0] + 8'd1 == latest_pixel[7:0]) & (latest_pixel[7:3] != 5'd31);
@@ -623,7 +618,7 @@ module unwrapper (
 
   wire        hint_any = hint_count != 2'd0;
   wire        hint_take = flooding & hint_any;
-  wire [2:0]  hint_total = {1'b0, hint_count} - {2'd0, hint_take} + {2'd0, push_hint} + {2'd0, stream_hint};
+  wire [2:0]  hint_total = {1'b0, hint_count} - {2'd0, hint_take} + {2'd0, stream_hint};
   reg         head_turn;
   wire        head_any = lookahead_valid;
 
@@ -672,15 +667,12 @@ module unwrapper (
     end
   end
 
-  // two hints, newest on top; the older falls off when two arrive together
+  // two hints, newest on top
   wire [11:0] hint_left = hint_take ? hint[1] : hint[0];
 
   always @(posedge gated_clk) begin
-    if (push_hint && stream_hint) begin
-      hint[0] <= push_hint_pixel;
-      hint[1] <= stream_hint_pixel;
-    end else if (push_hint || stream_hint) begin
-      hint[0] <= push_hint ? push_hint_pixel : stream_hint_pixel;
+    if (stream_hint) begin
+      hint[0] <= stream_hint_pixel;
       hint[1] <= hint_left;
     end else if (hint_take) begin
       hint[0] <= hint[1];
@@ -688,10 +680,10 @@ module unwrapper (
   end
 
   // lines that must stay put: those of every pop past selection
-  assign protect = (t_valid[0] & t_found[0] ? line_union(t_lines[0]) : 14'd0)
-                 | (t_valid[1] & t_found[1] ? line_union(t_lines[1]) : 14'd0)
-                 | (l_valid ? l_own | l_up | l_down | l_left | l_right : 14'd0)
-                 | (c_valid ? c_lines : 14'd0);
+  assign protect = (t_valid[0] & t_found[0] ? line_union(t_lines[0]) : 12'd0)
+                 | (t_valid[1] & t_found[1] ? line_union(t_lines[1]) : 12'd0)
+                 | (l_valid ? l_own | l_up | l_down | l_left | l_right : 12'd0)
+                 | (c_valid ? c_lines : 12'd0);
 
   // a new pop takes the free place: the head's when the stage is empty
   wire       t_write_place = t_valid[t_head] ? t_other : t_head;
@@ -762,11 +754,11 @@ module unwrapper (
       l_step_low <= {head_entry[11], head_entry[11:0]} + 13'd2048;
       l_step_high <= {head_entry[11], head_entry[11:0]} + 13'd6144;
       l_neighbours <= neighbour_flags(head_entry[27:16], width);
-      l_own <= lines_now[13:0];
-      l_up <= (t_lane == 3'd0) ? lines_now[27:14] : lines_now[13:0];
-      l_down <= (t_lane == 3'd7) ? lines_now[27:14] : lines_now[13:0];
-      l_left <= lines_now[41:28];
-      l_right <= lines_now[55:42];
+      l_own <= lines_now[11:0];
+      l_up <= (t_lane == 3'd0) ? lines_now[23:12] : lines_now[11:0];
+      l_down <= (t_lane == 3'd7) ? lines_now[23:12] : lines_now[11:0];
+      l_left <= lines_now[35:24];
+      l_right <= lines_now[47:36];
       l_lane <= t_lane_onehot;
       l_up_lane <= {t_lane_onehot[0], t_lane_onehot[7:1]};
       l_down_lane <= {t_lane_onehot[6:0], t_lane_onehot[7]};
@@ -787,8 +779,6 @@ module unwrapper (
       c_down_lane <= l_down_lane;
       c_candidates <= l_candidate_total;
       c_room <= l_room;
-      c_hint <= order_valid[0];
-      c_hint_pixel <= neighbour_pixel(l_pixel, order_index[0]);
       c_rest_valid <= {order_valid[3] & l_room[3], order_valid[2] & l_room[2]};
       c_rest_level0 <= l_level[order_index[2]];
       c_rest_level1 <= l_level[order_index[3]];
