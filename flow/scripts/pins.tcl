@@ -46,4 +46,10 @@ set_io_pin_constraint -region top:[expr {$line_right + 2}]-[expr {$pair1_left - 
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
+# the north pins follow the netlist in place_pins, so they are set where
+# release 1.0's abstract has them, which the top level has wired to
+foreach {name x} {core_clk 43.26 core_reset_n 43.356 ring_clk 43.452 ring_reset_n 43.548} {
+  place_pin -pin_name $name -layer M5 -location [list $x 270.498] -pin_size {0.024 0.084}
+}
+
 save_stage pins
