@@ -141,10 +141,20 @@ foreach clock {core_clk ring_clk} {
       set sinks [lsort -integer -index $axis $sinks]
       set count [expr {max(2, int(ceil([llength $sinks] / 4.0)))}]
       set size [expr {int(ceil([llength $sinks] / double($count)))}]
+      # a group also ends where the next sink lies farther along the axis
+      # than the span allows, since route-12's groups of four ran up to
+      # 105 um and one pin read 62.8 ps of slew at TT
       set groups {}
-      for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-        lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
+      set group {}
+      foreach sink $sinks {
+        if {[llength $group] > 0 && ([llength $group] >= $size
+            || [lindex $sink $axis] - [lindex $group 0 $axis] > $clock_split_span * $dbu)} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $sink
       }
+      lappend groups $group
     } else {
       continue
     }

@@ -245,6 +245,8 @@ set clock_pad_delay 18.0
 # TT (route-8 read 64.9 ps at SS against 50.3 ps at TT on the same pin), which
 # leaves room for extraction under the 60 ps limit
 set clock_split_slew 65.0
+# longest run of one split group along its leaf's longer axis, in um
+set clock_split_span 30.0
 source flow/scripts/clock_balance.tcl
 report_clock_skew -digits 1
 
