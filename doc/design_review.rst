@@ -210,9 +210,9 @@ by reading found the five faults below.
      - The reading of release 1.0's tree (run record clock-reading-1.0) and
        ``make clock-report`` on the new build.
      - Open. The reading found 4,166 of route-8's 9,372 hold buffers on macro
-       inputs, 4.67 a pin. The macros' hold check reads 50.0 ps without the
-       10% check derate, which the constraints set as a late derate and so
-       apply to setup only. Route-10: 1,947 hold cells on macro inputs, 3,621
+       inputs, 4.67 a pin. The constraints now set the macros' 10% check
+       derate early as well as late, so their 50 ps hold check reads 55 ps;
+       route-13 takes 2,084 hold cells on macro inputs for it. Route-10: 1,947 hold cells on macro inputs, 3,621
        register to register and 1,724 on scan (``make clock-report``).
        Release 1.1 (run eco-11): 1,817 on macro inputs, 3,425 register to
        register and 1,766 on scan; the register and scan target of at most

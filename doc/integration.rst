@@ -3,16 +3,18 @@ Integration
 
 ``doppler_engine`` is handed to the processor's top level as one hard macro on
 ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
-released views are release 1.1's, under ``views/``, and the figures below
-come from its build, run eco-11 (route-11's databases up to the routed one
-and the ECO stage of commit 445eb42, on the RTL of commit c5a4050, at twelve
-threads), and from that build's sign-off, which passes every check in both
-modes at every corner. Release 1.1 keeps release 1.0's RTL, outline, macro
-places, pins and constraints and has a new clock tree, so its abstract equals
-1.0's and its timing models differ. Release 1.0's views (commit c9782a0) are
-kept unchanged in ``views/release_1_0``. A top that took release 1.0 must
-rebalance its clock to the new insertion delay (see Change of the clock
-interface from release 1.0).
+views under ``views/`` are those of run route-13, a build of the RTL of
+commit 052c1d6, which repairs four faults of release 1.1 at its ports. That
+build is laid out and its own checks pass, but its sign-off fails on one
+hold path of a scan input in the shift mode (-3.1 ps at FF) and on the rtl
+check, so it is not released. The figures below are route-13's where they
+name no release. Route-13's abstract equals release 1.1's and 1.0's byte for
+byte, and its timing models differ from release 1.1's by a few picoseconds
+of insertion delay (see Clocks). Release 1.1's views (commit 095ff82), the
+last signed-off release, are kept unchanged in ``views/release_1_1`` and
+release 1.0's in ``views/release_1_0``. A top that took release 1.0 must
+rebalance its clock to the shorter insertion delay of release 1.1 and later
+(see Change of the clock interface from release 1.0).
 
 Views
 -----
@@ -118,7 +120,7 @@ VDD   0.73% (5.10 mV)              0.68% (4.79 mV)              1.32% (9.2 mV)
 VSS   0.91% (6.35 mV)              0.73% (5.12 mV)              1.27% (8.9 mV)
 ====  ===========================  ===========================  ================================
 
-Release 1.1's drop is below release 1.0's on both rails, so a top sized to
+Route-13's drop is release 1.1's on both rails (VDD 0.68%, VSS 0.73%, at tile bank 0's macro). Release 1.1's drop is below release 1.0's on both rails, so a top sized to
 release 1.0's share keeps its margin. Eco-11 has route-11's cells and wires,
 and its drop equals route-11's. Its worst point on each rail is tile
 bank 0's macro, at (141.3, 227.3) um. Run route-10, with the same tree but
@@ -140,18 +142,22 @@ that mean.
 =========  ===============  ===================  ===================  =============  =============
 Clock      Period           Models, SS (ps)      Models, FF (ps)      Sign-off, SS   Sign-off, FF
 =========  ===============  ===================  ===================  =============  =============
-core_clk   941 ps; 10 ns    274.0 to 347.0       173.8 to 241.7       328.3 ps       212.5 ps
+core_clk   941 ps; 10 ns    280.4 to 351.3       184.5 to 243.9       334.0 ps       216.4 ps
            in shift
-ring_clk   10 ns            238.7 to 330.0       164.9 to 231.6       290.1 ps       192.7 ps
+ring_clk   10 ns            256.9 to 364.4       173.2 to 253.4       306.4 ps       202.9 ps
 =========  ===============  ===================  ===================  =============  =============
 
-The clock pins load the top's tree with 9.92 fF (``core_clk``) and 11.78 fF
-(``ring_clk``) at SS, and 10.37 fF and 12.24 fF at FF; release 1.0's loaded it
-with 9.80 and 11.15 fF at SS, 10.26 and 11.38 fF at FF. The top's registers
+The clock pins load the top's tree with 10.20 fF (``core_clk``) and 11.69 fF
+(``ring_clk``) at SS, and 10.65 fF and 11.92 fF at FF. The top's registers
 that exchange data with the block should see each clock at the block's
-insertion delay, which the integration check below takes as the middle of the
-models' range: 310.5 ps at SS and 207.8 ps at FF for ``core_clk``, 284.3 ps
-and 198.2 ps for ``ring_clk``.
+insertion delay, which the integration check takes as the middle of the
+models' range: 315.9 ps at SS and 214.2 ps at FF for ``core_clk``, 310.7 ps
+and 213.3 ps for ``ring_clk``. Against release 1.1's models (310.5, 207.8,
+284.3 and 198.2 ps) that is 5.4 and 6.4 ps later on ``core_clk`` and 26.4
+and 15.1 ps later on ``ring_clk``. The integration check on route-13's
+views passes every port group at that insertion; at release 1.0's insertion
+it reports -69.5 ps of setup on the A-scan inputs and -75.9 ps on
+``vel_ready`` at SS, and +11.6 ps of hold on the ring outputs at FF.
 
 Change of the clock interface from release 1.0
 ----------------------------------------------
@@ -211,7 +217,7 @@ Modes and scan
 Mode        Case analysis        Clocks
 ==========  ===================  ==============================
 func        ``scan_enable`` = 0  core 941 ps, ring 10 ns
-shift       ``scan_enable`` = 1  both 10 ns
+shift       none                 both 10 ns
 ==========  ===================  ==============================
 
 Scan has eight chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0
@@ -237,8 +243,9 @@ Chain  Clock       Flops   Inverts
 7      ring_clk    2,445   yes
 =====  ==========  ======  =========
 
-The lengths are those of release 1.1's build, equal to release 1.0's, and the shift
-simulation of its final netlist passed on all eight chains.
+The lengths above are release 1.1's. Route-13's chains 0 to 6 hold 2,453 or
+2,454 flops and chain 7 holds 2,445, and the shift simulation of its final
+netlist passed on all eight chains.
 
 Port budgets, drivers and loads
 -------------------------------

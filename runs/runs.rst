@@ -9,7 +9,7 @@ detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
 before the routed hold repair, in the same constraints; route-6 (final): after
 the setup swaps, in the functional constraints; route-7: after the swaps, in a
-fresh session, in the scan-free constraints; route-8, route-10 and route-11: sign-off's figures; eco-11: sign-off's slack check). Route-4b, route-5 and route-9
+fresh session, in the scan-free constraints; route-8, route-10, route-11, route-12 and route-13: sign-off's figures; eco-11: sign-off's slack check). Route-4b, route-5 and route-9
 give their figures at global routing (route-9 with the hold stage of commit 6ba3d8f). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -78,6 +78,13 @@ eco-11      c5a4050, flow 445eb42,     the same build: whole    +7.7      0     
 rebuild-    c5a4050, flow 445eb42,     clean build of cf427ae   +7.7      0           +7.1     0         0        not read           release_1_1.rst
 1.1         clean checkout of cf427ae  to GDS and views, equal
                                        to eco-11 byte for byte
+route-12    052c1d6, repaired RTL,     routed, ECO, views,      +6.4      0           +7.6     0         0        not read           route_12.rst
+            clean checkout             whole sign-off: clocks
+                                       fails on one pin's slew
+route-13    052c1d6, flow a332c86      routed, ECO, views,      +5.3      0           -3.1     0         0        not read           route_12.rst
+                                       whole sign-off: hold
+                                       (scan_in[2], shift) and
+                                       rtl fail
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``, and the

@@ -1,0 +1,169 @@
+Route-12 and route-13: the repaired RTL laid out
+================================================
+
+Route-12
+--------
+
+Route-12 is ``make views`` at twelve threads from a clean checkout of commit
+052c1d6 (the repaired RTL of runs/rtl_repairs.rst, the shift-mode timing of
+``scan_enable`` and the macros' hold margin) with an empty build folder.
+
+==================  ==============  ==================================================
+Stage               Ended           Result
+==================  ==============  ==================================================
+Synthesis           19:31           115,111 cells, 15,249.4 um2, 56.3% of the fixed core
+Global placement    20:00           timing-driven
+Placement           20:06           setup +6.1 ps with ideal clocks
+Clock tree          20:16           1,097 clock cells 6 um from row ends, 10 nearer after legalizing
+Hold                20:21           7,219 hold cells for 5,370 endpoints, hold +13.1 ps
+Global route        20:25           1,176,412 um, 0 overflow, setup -78.4 ps, hold +7.5 ps
+Detailed route      21:09           0 violations, 39 minutes, peak 42.6 GB
+ECO                 21:13           1,538 SLVT, 26 RVT, setup +6.4 ps, hold +7.6 ps
+Views               21:20
+==================  ==============  ==================================================
+
+The worst setup path at global route ran from ``ascan_bscan_start`` through
+two hold buffers of the input and the admission logic to
+``u_ascan_input.band_offset[3]``. The routed wires read -54.0 ps and -1.4 ps of
+hold on the flow's extraction, and the ECO's swaps closed both:
+
+.. code-block:: text
+
+   worst slack max -54.0
+   worst slack min -1.4
+   eco round 1: 1511 cells to SLVT, 0 back to LVT, 26 to RVT, setup -3.4 ps, hold 7.6 ps
+   eco round 2: 27 cells to SLVT, 0 back to LVT, 0 to RVT, setup 6.4 ps, hold 7.6 ps
+   eco: 1538 cells to SLVT, 26 to RVT, 0 back to LVT, setup 6.4 ps, hold 7.6 ps
+
+Its views were committed (commit 8b97d0f) and ``make signoff RECORD=--record``
+ran on the build from a checkout of that commit. Sign-off printed SIGNOFF FAIL
+with 28 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1069 s
+           fail slew/func/TT: 62.808 ps (at most 60), u_tile_store/u_cropper.held_data[125]$_DFF_P_/CLK; 1 of 19620 pins over
+           fail slew/shift/TT: 62.808 ps (at most 60), u_tile_store/u_cropper.held_data[125]$_DFF_P_/CLK; 1 of 19620 pins over
+
+That pin hangs on a BUFx4 that the tree stage's split step put at the centre of
+four sinks from y 101 to 206 um, one of the fixed-size groups that it cut from
+a leaf of the cropper's gated clock sorted along its longer axis. Every other
+check passed, with setup +6.4 ps at SS, hold +7.6 ps at FF in both modes,
+``core_clk`` at 337.8 ps at SS and 7.70 mW of clock power. Since the sign-off
+step failed, ``make`` stopped before the own checks, and they were run by hand
+with the recipe's variables at four threads. All passed, and each failed on
+its bad input, except the integration check:
+
+.. code-block:: text
+
+   FAIL lef_release_1_0: outline and 159 pins of views/release_1_0/doppler_engine.lef, 4 (core_clk at M5 42.864 270.456 42.888 270.540 against M5 43.248 270.456 43.272 270.540, ...) differences
+
+The pins stage's ``place_pins`` follows the netlist, and it placed the four
+north pins 0.384 um west of release 1.0's places. The record that route-12's
+``--record`` wrote was not committed.
+
+Two fixes followed, each in the stage that caused it:
+
+- the pins stage sets the four north pins with ``place_pin`` where release
+  1.0's abstract has them (commit 869d19e), which on route-12's floorplan
+  database gives the released rectangles;
+- the tree stage ends a split group where its next sink lies more than 30 um
+  along the leaf's longer axis (commit a332c86).
+
+Route-13
+--------
+
+Route-13 is route-12's synthesis and floorplan database, whose inputs are
+unchanged, and the flow of commit a332c86 from the pins stage on, at twelve
+threads (``make views`` after ``make build/flow/grt.odb`` in a checkout of
+that commit, with route-12's ``synth.v`` and ``floorplan.odb`` copied into an
+empty build folder).
+
+==================  ==============  ==================================================
+Stage               Ended           Result
+==================  ==============  ==================================================
+Pins                21:32           the four north pins at release 1.0's places
+Global placement    22:04           timing-driven
+Placement           22:08           setup +1.4 ps with ideal clocks
+Clock tree          22:30           1,090 clock cells 6 um from row ends, 11 nearer after
+                                    legalizing; 8 split buffers, 161 delay buffers
+Hold                22:37           7,401 hold cells for 5,063 endpoints, hold +13.8 ps
+Global route        22:42           1,182,614 um, 0 overflow, setup -37.0 ps, hold +0.4 ps
+Detailed route      23:33           0 violations, 45 minutes, peak 42.7 GB
+ECO                 23:39           1,584 SLVT, 53 RVT, setup +5.3 ps, hold -1.4 ps
+Views               23:48           the abstract equals release 1.1's byte for byte
+==================  ==============  ==================================================
+
+The ECO's swaps closed setup but not hold:
+
+.. code-block:: text
+
+   worst slack max -50.4
+   worst slack min -7.6
+   eco round 1: 1540 cells to SLVT, 0 back to LVT, 53 to RVT, setup -2.9 ps, hold -1.4 ps
+   eco round 2: 44 cells to SLVT, 0 back to LVT, 0 to RVT, setup 5.3 ps, hold -1.4 ps
+   eco: 1584 cells to SLVT, 53 to RVT, 0 back to LVT, setup 5.3 ps, hold -1.4 ps
+
+The path that stays short runs from ``scan_in[2]`` through its port buffer,
+already RVT, to the scan input of ``u_bulk_phase/u_band_writer.assembly[82]``,
+already RVT too, so no swap is left on it. Its capture clock comes 28.5 ps
+after the port's reference register at FF, behind a leaf buffer of 47.4 ps.
+The hold stage had left at least 13.8 ps on the estimated wires, and the
+routed wires took 15 ps of it. ``signoff run --only slack`` on the build read
+the same path:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 487 s
+           fail hold/shift/FF: -0.003094 ns (at least 0), scan_in[2] to u_bulk_phase/u_band_writer.assembly[82]$_DFFE_PP_/SI; 1 of 59813 endpoints miss, by 0.003094 ns in all
+
+Route-13's views were committed (commit cbbb934), and ``make signoff
+RECORD=--record`` ran on the build from a checkout of that commit, with the
+own checks started beside it by hand (``make -k`` with the recipe's targets
+and variables at twelve threads, since the recipe runs them only after a
+passing sign-off) and CI on a clean clone of the same commit. Sign-off
+printed SIGNOFF FAIL, 27 passed, failed: rtl, slack. The slack failure is the
+path above. The rtl check read:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 1823 s
+           fail registers: 1315 of 19614 registers' next states differ from the RTL: u_tile_store.u_cropper.held_column, u_tile_store.crop_address_even, u_unwrapper.column_done, ...
+           note: 128 registers of the RTL have no partner: u_unwrapper.column_word[15][3], ...
+           note: 111 registers of the final netlist have no partner: u_bulk_phase._5468_, ...
+
+Route-12's final netlist, of the same RTL and the same synthesis, passed the
+same check (19,679 of 19,683 registers proved, 0 differences in 64 random
+runs), and route-13's gatesim, equiv and structure checks pass. The final
+netlist holds the register names that the check lists as without a partner
+(``u_unwrapper/column_word[15][3]$_SDFFCE_PN0P_`` among them). Why the
+matching differs was not read, so the check stands as failed.
+
+Every other check passed, and the own checks passed with each failing on its
+bad input:
+
+===================================  =====================  =====================
+Figure                               Route-12               Route-13
+===================================  =====================  =====================
+Setup at SS (func)                   +6.4 ps                +5.3 ps
+Hold at FF (func / shift)            +7.6 / +7.6 ps         +7.2 / -3.1 ps
+Clock-pin slew at TT                 62.8 ps (fails)        43.0 ps
+core_clk arrival, SS / FF            337.8 / 217.9 ps       334.0 / 216.4 ps
+Clock power / total                  7.70 / 66.91 mW        7.63 / 66.82 mW
+Static drop VDD / VSS                0.68% / 0.73%          0.68% / 0.73%
+SLVT cells                           not read               1,618 (1.3%)
+Hold cells (register, scan, macro)   7,219                  7,401 (3,471, 1,697, 2,084)
+Wire length                          933,122 um             939,147 um
+Abstract against release 1.1         4 pins moved           equal
+===================================  =====================  =====================
+
+The hold miss needs a cell on the port's path, which the swap-only ECO cannot
+add. The hold stage repairs at 15 ps on estimated wires for every path, and
+port-input paths whose capture leaf runs late on routed wires need more. The
+record that ``--record`` wrote was not committed, and runs/signoff.csv stays
+release 1.1's.
+
+.. image:: layout_route_13.png
+
+The picture is route-13's final database, written by ``make picture
+PICTURE_ODB=build/flow/final.odb``, supply nets hidden.

@@ -10,191 +10,165 @@ quality-guided flood fill, streams the unwrapped phase out and integrates it ove
 up to 16 vessel spans a B-scan. It is one flat block on ASAP7 with a 941 ps core
 clock and seven SRAM macros.
 
-![routed layout](runs/layout_route_11.png)
+![routed layout](runs/layout_route_13.png)
 
-The picture is the final database of run route-11 (runs/route_11.rst), supply
-nets hidden. Release 1.1's build has route-11's cells and wires, since its ECO
-stage only swaps flavors, and its own picture equals this one byte for byte.
-It shows the line and delay buffers on the west edge, tile-bank pair 1 and
-pair 0 in two columns with a channel between the upper and lower bank of
-each, the queue on the east edge, and the wires between them (M3 and M5
-carry most of it). Release 1.0's layout is runs/layout.png (run route-8).
+The picture is the final database of run route-13 (runs/route_12.rst),
+supply nets hidden. It shows the line and delay buffers on the west edge,
+tile-bank pair 1 and pair 0 in two columns with a channel between the upper
+and lower bank of each, the queue on the east edge, and the wires between
+them. Release 1.1's layout is runs/layout_route_11.png and release 1.0's
+runs/layout.png.
 
-**State: signed off and released as 1.1.** Release 1.1 keeps release 1.0's
-RTL (commit c5a4050), outline, macro places, pins, constraints and locked
-limits, and has new clock trees: `core_clk` reaches its registers 328.3 ps
-after the pin at SS (1.0: 479.7 ps), at 7.55 mW of clock power (10.56 mW).
-Its build is run eco-11: route-11's databases up to the routed one (a clean
-build at twelve threads) and the ECO stage of commit 445eb42.
-`make signoff RECORD=--record` on that build printed SIGNOFF PASS (29 checks
-passed): every check passes in both modes at every corner, with setup
-+7.7 ps at SS and hold +7.1 ps at FF, and runs/signoff.csv is that run's
-record (commit bd6abad). `signoff run --release` on the same build printed
-SIGNOFF PASS with 30 checks passed and every recorded figure equal to
-runs/signoff.csv. The project's own checks pass on the same final netlist
-and database, and each is seen to fail on its bad input. The committed views
-are eco-11's (commit cf427ae). The record of the release is
-runs/release_1_1.rst. One target of the release stays open: hold repair on
-register and scan paths (5,191 buffers against at most 2,405; see Release 1.1).
-
-**Release 1.1** is commit 095ff82, the commit that adds its record,
-runs/release_1_1.rst; the repository keeps no tags. Against commit cf427ae,
-whose views it carries, commits bd6abad and 095ff82 change only documents and
-the sign-off record. Release 1.1 is rebuilt by `make signoff` from an empty `build/` at
-the default of twelve threads. A clean build of commit cf427ae at twelve
-threads gave eco-11's routed and final databases, final netlist, abstract and
-both timing models byte for byte, and a stream without a difference in
-`strmcmp` (runs/release_1_1.rst, Clean rebuild).
-
-**Release 1.0** is commit c9782a0. Its RTL, flow, constraints
-and sign-off configuration are those of commit fe596b1, and its views those
-of commit cef0dee, kept unchanged in `views/release_1_0`. `signoff run
---release` on route-8's build, from a checkout of commit 34c14e0, printed
-SIGNOFF PASS with 30 checks passed, the outline goals met and every recorded
-figure equal to runs/signoff.csv as it stood then (runs/release_1_0.rst).
-Commit c9782a0 adds only documents to 34c14e0. Release 1.0 is rebuilt by
-`git checkout c9782a0` and `make signoff THREADS=12` from an empty `build/`;
-that commit's Makefile defaults to eight threads, while the release was built
-at twelve. The figures of the table under Targets and results are release
-1.0's; release 1.1's are in the table under Release 1.1.
+**State: laid out, not signed off; release 1.1 stays the release.** The RTL
+of commit 052c1d6 repairs four faults of release 1.1's RTL at its ports
+(runs/rtl_repairs.rst), and its constraints now time `scan_enable` in the
+shift mode and give the macros' hold checks their 10% margin. Run route-13
+laid it out with the flow of commit a332c86 at twelve threads, and its views
+are committed (commit cbbb934). `make signoff RECORD=--record` on that build
+printed SIGNOFF FAIL with 27 checks passed and two failed. Hold misses by
+3.1 ps at FF in the shift mode on one path, from `scan_in[2]` to the scan
+input of `u_bulk_phase/u_band_writer.assembly[82]`, whose cells the routed
+ECO had already slowed to RVT. The rtl check left 1,315 of 19,614 registers'
+next states unproved, where route-12, of the same RTL and synthesis, passed
+it; its cause was not read (runs/route_12.rst). Setup holds +5.3 ps at SS.
+Since the sign-off step failed, `make signoff` stopped before the own checks,
+which were then run by hand with the recipe's targets and variables: they
+pass on the same final netlist and database, the floorplan check on the
+final database among them, and each is seen to fail on its bad input. The
+record that this run wrote is not committed, so runs/signoff.csv is still release 1.1's. The figures in this
+file are route-13's unless a row names another run. Release 1.1 (commit
+095ff82) is the signed-off release, and its RTL has the four faults.
 
 The flow repeats exactly only at a fixed thread count, so the Makefile's
-default, `THREADS ?= 12`, is the count that the releases are built at.
+default, `THREADS ?= 12`, is the count that the builds are made at.
 
-Open items, none of them judged by sign-off:
+## Changes since release 1.1
 
-- Hold repair on register and scan paths, a target of release 1.1, is 5,191
-  buffers against at most 2,405 (see Release 1.1).
-- Hold cells on the output net of some port registers cost the `vel_*`
-  outputs setup: 31.9 ps on release 1.1's models at SS (1.0: 122.4 ps), and
-  76.5 ps on `vel_mask[0]` with the block's constraints, within the budget;
-  on `vel_mask[0]` two hold cells that serve a scan link stand on the
-  register's output net ahead of the port, since the hold stage does not
-  keep its cells off a net that also drives a port (runs/release_1_1.rst).
-- The block has about 114,000 cells against the estimate of 50,000 (see below).
+| Item | Change | Shown by | State |
+|---|---|---|---|
+| `COMMIT` during a core reset | The committed copy loads at the `COMMIT` write, or on the edge after the transfer in flight returns its acknowledge, also during a core reset; only the request waits for the reset to end | bench run `reset_commit` fails on c5a4050 (the B-scan took the registers written after the `COMMIT`) and passes | closed at the rated clocks; see Open items |
+| First B-scan after a core reset | The ring sends the committed set after every core reset, and the core holds a B-scan's entry until it has arrived (at most 50 ns after `core_reset_n` rises; 33.1 ns seen) or until a ring reset | `reset_commit` fails on c5a4050 (reset values used) and passes | closed |
+| Unwrap rate on a tile whose queue overflows | The word cache keeps 12 lines with fixed-order victims, a pop's pushes give no look-up hint, the resume scan skips the words that the scan behind the flood saw closed, and it ends once every pixel is popped: 13,582 cycles (was 14,766) on that tile | bench run `full_queue` fails on c5a4050 (14,897 cycles at the ports, entry wait 14,348) and passes (13,713, 13,164); runs/unwrap_rate.rst | closed |
+| Close of a B-scan without a column | No close marker goes down the pipeline; the next B-scan is admitted with its first beat, or `bscan_empty` ends the wait in the flush | `full_queue` and `close_held` fail on c5a4050 (30 and 4,089 cycles) and pass (0) | closed |
+| SLVT share in `make signoff` | `make signoff` runs the floorplan check on the final database, `vt_mix` included, and its bad cases | 1,618 of 120,363 cells SLVT (1.3%) in the final database, taps and fill left out; 53 cells RVT | closed |
+| `scan_enable` budget | The shift mode has no case analysis; `scan_enable` has the 4.5 ns budget, minimum 0, against `core_clk` and `ring_clk`, and the hold stage sees it on both clocks | sign-off in the shift mode: worst setup from `scan_enable` +273.7 ps at SS (its feedthrough to `scan_out[7]` under the 10 ns crossing bound), and no hold miss from it at any corner | closed |
+| Macro hold margin | `set_timing_derate -early 1.10 -cell_check` on the macros, so their 50 ps hold check reads 55 ps | hold at FF +7.2 ps in func; hold repair on macro inputs 2,084 buffers (release 1.1: 1,817) | closed |
+| North pins | The pins stage sets `core_clk`, `core_reset_n`, `ring_clk` and `ring_reset_n` where release 1.0's abstract has them; on route-12 `place_pins` had moved them 0.384 um | the abstract equals release 1.1's and 1.0's byte for byte; the integration check passes | closed |
+| Clock slew of split leaves | A split group of a leaf ends where its next sink lies more than 30 um along the leaf's longer axis; route-12 read 62.8 ps at TT on one pin | sign-off's clocks check: 43.0 ps at TT | closed |
+| Floorplan stage bound | The stage stops above 56.5% of the fixed core, the floorplan check's bound, instead of 56.06%; the repaired RTL fills 56.3% | floorplan check `utilization` | see Open items |
+
+Open items:
+
+- Sign-off's rtl check on route-13: 1,315 of 19,614 registers' next states
+  are not proved, and 128 registers of the RTL and 111 of the final netlist
+  have no partner. Route-12's final netlist of the same RTL and synthesis
+  passed it (19,679 of 19,683 proved, 64 random runs without a difference),
+  and route-13's gate-level simulation and equivalence checks pass. The run
+  shared the machine with the own checks and CI; why the matching differs
+  was not read.
+- Sign-off's hold check misses by 3.1 ps on `scan_in[2]` in the shift mode at
+  FF (above). The hold stage leaves 13.8 ps on estimated wires, and on this
+  path the routed wires took 15 ps of it. The next build needs more margin on
+  port-input hold paths at the hold stage, or a routed repair that can add a
+  cell; the swap-only ECO has no cell left to slow on the path.
+- Hold repair on register and scan paths is 5,168 buffers (3,471 and 1,697)
+  against the target of at most 2,405 that release 1.1 set (release 1.1:
+  5,191); not judged by sign-off.
+- A `COMMIT` written while a transfer is in flight takes the set when that
+  transfer's acknowledge returns, within three ring_clk edges at the rated
+  clocks, which is no later than the next write frame can land. With
+  `core_clk` far below its rated frequency a write could land first. A held
+  copy of the set would close this, but its 904 flip-flops filled the fixed
+  core to 56.8%.
+- The repaired RTL fills the fixed core to 56.3% at the start against the
+  56% that sized it at the freeze (synthesis 15,249.4 um2 of cells against
+  15,083.1); the floorplan check allows 0.5%.
+- The unwrapper's cycle trace (`model/unwrap_trace.py`) models the new cache
+  policy as slower on its own synthetic tiles, where the RTL is faster on
+  the overflowing, queue and workload tiles; the two were not reconciled. A first tile of random phase
+  and amplitude takes 12,108 cycles against 11,887 with the previous policy.
+- The block has about 115,000 cells against the estimate of 50,000 (see
+  Outline and RTL).
 - Two of the three mutant survivors are caught only by unit tests, not by the
   top-level bench (runs/source_checks.rst).
 - Timing and power at the SRAM macros are estimates, since their views are
   typical only.
 
-## Release 1.1
-
-Release 1.1 keeps the RTL, outline, macro places, pins, constraints and
-locked limits of 1.0, and rebuilds the clock trees for a shorter insertion
-delay at lower power. The RTL, the testbench and its cases equal their locked
-copies. The work:
-
-- the reading of 1.0's tree, run clock-reading-1.0 (runs/clock_reading_1_0.rst,
-  `make clock-reading`);
-- the new tree, chosen at the tree stage on 1.0's placed database, run
-  tree-1.1 (runs/tree_1_1.rst), in the flow since commit 5b32689;
-- hold repair with the kit's HB2xp67 at a 15 ps margin, commit 6ba3d8f;
-- run route-9 (runs/route_9.rst), the new flow's stages on 1.0's placed
-  database up to global route, and a detailed route of a first hold variant;
-- run route-10 (runs/route_10.rst): `make signoff RECORD=--record` from a
-  clean checkout of commit b51b817 at twelve threads, with SIGNOFF PASS (29
-  checks passed); its static drop rose above 1.0's, where clock cells stood at
-  row ends beside the macros, and its worst hold slack read 4.5 ps;
-- the tree stage keeps every tree buffer and clock gate at least 6 um from
-  the ends of its row, and the routed ECO's hold margin is 7 ps, commit
-  fcbf2a7;
-- run route-11 (runs/route_11.rst): `make signoff RECORD=--record` at twelve
-  threads on the flow of commit fcbf2a7 (started on a clean checkout of
-  a2db7e7 and moved to fcbf2a7 before the tree stage, whose inputs alone
-  differ), 3 hours 15 minutes to GDS, with SIGNOFF PASS (29 checks passed),
-  but hold +3.3 ps at FF on one scan link, since its ECO had read the
-  parasitics once for two corners and timed the fast corner without wires;
-- the ECO stage reads its parasitics once for each corner, commit 445eb42;
-- run eco-11, the release build (runs/release_1_1.rst): that ECO stage and
-  the stages after it on route-11's routed database, its views (commit
-  cf427ae), `make signoff RECORD=--record` (commit bd6abad) and `signoff run
-  --release`, each with SIGNOFF PASS.
-
-Figures of 1.1 are eco-11's sign-off (report.json) and own checks. Eco-11
-has route-11's cells and wires, so the figures that the ECO's flavor swaps
-do not move (clock arrival, drop, skew, wire length) equal route-11's.
-
-| Figure | 1.0 (route-8, commit fe596b1) | Target | 1.1 (eco-11, flow 445eb42) | Run | State |
-|---|---|---|---|---|---|
-| `core_clk` mean clock arrival at SS | 479.7 ps | at most 360 ps | 328.3 ps (212.5 ps at FF) | eco-11, sign-off | met |
-| `ring_clk` mean clock arrival at SS | 352.1 ps | not above 1.0 | 290.1 ps (192.7 ps at FF) | eco-11, sign-off | met |
-| Clock network power at the workload | 10.56 mW | at most 8.0 mW | 7.55 mW | eco-11, sign-off | met |
-| Total power at the workload | 70.35 mW | below 1.0 | 67.09 mW (logic 24.09 mW: clock 7.55, registers 11.20, combinational 5.33) | eco-11, sign-off | met |
-| Hold repair on register and scan paths | 4,811 buffers (3,423 and 1,388) | at most 2,405 | 5,191 buffers (3,425 and 1,766), 52 RVT swaps | eco-11, `make clock-report` | open after three attempts: set by the 15 ps margin that the step to routed wires asks for, not by the tree; best 3,944 with HB4xp67 at 40 ps of setup (runs/route_9.rst) |
-| Hold repair in all | 9,372 buffers (683.2 um2) and 578 RVT swaps | below 1.0 | 7,151 cells (521.3 um2) and 62 RVT swaps | eco-11, `make clock-report`, ECO stage | met |
-| SLVT cells | 3,753 | not above 1.0 | 2,910 (2.4% of 119,089) | eco-11, `make check-floorplan` | met |
-| Static IR drop, func at TT | VDD 0.73%, VSS 0.91% | not above 1.0 | VDD 0.68%, VSS 0.73% (route-10: 1.12%, 1.03%) | eco-11, sign-off | met |
-| Port registers from the mean, SS | 33.8 ps | at most 47.05 ps | 22.2 ps | eco-11, sign-off | held |
-| Clock-pin slew at TT | 50.3 ps | at most 60 ps | 49.8 ps | eco-11, sign-off | held |
-| Register skew, SS / FF | 69.7 / 49.4 ps | at most 94.1 ps | 63.0 / 56.8 ps | eco-11, `make clock-report` | held |
-| Setup margin on sign-off's extraction | +6.0 ps | at least 5 ps | +7.7 ps at SS, func | eco-11, sign-off | held |
-| Hold margin on sign-off's extraction | +5.2 ps | at least 5 ps | +7.1 ps at FF, func and shift (route-11: +3.3 ps) | eco-11, sign-off | held |
-| Routing, DRC, LVS | clean | clean | clean, 0 violations, 920,977 um | eco-11 (route-11's wires), sign-off | held |
-| Layers | signals M1 to M7 | M1 to M7 | signal wires on M2 to M7, none above M7 | eco-11, `make check-floorplan` | held |
-| Histogram file | 4,070 cells, 601.9 um2, +263.7 ps | reported | 4,091 cells (714 registers), 603.5 um2, +260.9 ps | eco-11, `make hist-report` | reported |
-| Scan | eight chains, shift passes | eight chains | 2,440 to 2,445 flops a chain, shift passes on all eight in the final netlist | eco-11, `make scan-shift` | held |
-| Hand-off views | LEF, Liberty at SS and FF | 1.0's outline, pins and supply pins | the LEF equals 1.0's byte for byte; both models new; the integration check passes and fails on its broken views | eco-11, `make views integration-check` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `--record`: SIGNOFF PASS, 29 passed; `--release`: SIGNOFF PASS, 30 passed, goals and record passing | eco-11 | signed off, released |
-
-The views of 1.1 keep 1.0's abstract byte for byte, and the integration
-check passes on them. They move the clock interface: at 1.0's insertion the
-A-scan inputs and `vel_ready` read -72.1 and -62.3 ps of setup at SS, and the
-ring outputs -5.4 ps of hold at FF, so a top must rebalance to them
-(doc/integration.rst, Change of the clock interface from release 1.0).
-
-The block is flat, so sign-off's own timing is its flat timing.
-
 ## Targets and results
 
-Figures come from run route-8 (the release build of commit fe596b1 from a
-clean checkout, RTL c5a4050) and its sign-off and own checks, unless the row
-names another run: place-2 (placement of commit c5a4050), the source checks,
-or the CI run named. Timing at placement uses ideal clocks and estimated wire
-parasitics; route-8's timing is sign-off's, on wires extracted from the final
-database.
+Figures come from run route-13 (runs/route_12.rst) and its sign-off
+(report.json of `make signoff RECORD=--record`) and own checks, unless the
+row names another run: the source checks, the bench, or the CI run named.
+Timing is sign-off's, on wires extracted from the final database.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | WNS +2.6 ps, TNS 0 after setup repair in LVT (-61.6 ps on 272 endpoints before repair), ideal clocks | place-2 | met at placement |
-| Core clock setup, routed and extracted | 941 ps | met in both modes at every corner, worst +6.0 ps at SS in func (`u_unwrapper/t_found[1]` to `u_cache.victim_line1[3]`); the flow's extraction reads -55.7 ps (TNS -12,967 ps) before the ECO stage's 3,753 SLVT swaps | route-8, `signoff run` | met |
-| Core clock hold at FF, 8 ps uncertainty | 0 ps | met in both modes at every corner, worst +5.2 ps at FF in func; 9,372 hold buffers after the tree, and 578 RVT swaps on the routed wires (-6.4 ps before them on the flow's extraction) | route-8, `signoff run` | met |
-| Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met in both modes at every corner; sign-off's setup and hold figures above cover both clocks | route-8, `signoff run` | met |
-| Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south) | locked limits | `--early`: sdc, constrained, exceptions and taps pass | ci | met before routing |
-| Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, 1.500, 56.0% at start, 59.1% placed | place-2 | met |
-| Pins | input west, output east, ring and scan south, clocks north | 157 pins, 0 misplaced | place-2 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 only (123,285 of 123,286 signal nets routed, none above M7), supply on M1, M2, M3, M5, M6, M8, M9 | route-8, `make check-floorplan` | met |
-| SLVT share | at most 25% of cells | 3.1% (3,753 of 122,982 cells in the final database, taps and fill left out); 578 cells RVT | route-8, `make check-floorplan` | met |
-| Static IR drop | 2% per rail | VDD 0.73%, VSS 0.91% at the workload's power (70.4 mW), fed over the M9 block pins | route-8, `signoff run` | met |
+| Core clock setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | met in both modes at every corner, worst +5.3 ps at SS in func; the flow's extraction read -50.4 ps before the ECO stage's 1,584 SLVT swaps | route-13, sign-off | met |
+| Core clock hold at FF, 8 ps uncertainty | 0 ps | met in func at every corner (worst +7.2 ps at FF); in shift -3.1 ps at FF on one path, `scan_in[2]` to `u_bulk_phase/u_band_writer.assembly[82]`/SI, 1 of 59,813 endpoints; 7,401 hold cells after the tree and 53 RVT swaps on the routed wires (-7.6 ps before them on the flow's extraction); the macros' hold checks carry the 10% margin (55 ps) | route-13, sign-off | missed by 3.1 ps |
+| Ring clock, asynchronous, 300 ps setup uncertainty | 10 ns | met in both modes at every corner | route-13, sign-off | met |
+| Modes func and shift, port budgets (376 ps west, 470 ps east, 4.5 ns south and every port in shift) | locked limits | sdc, constrained and exceptions pass; `scan_enable` is timed in shift against both clocks: worst setup from `scan_enable` +273.7 ps at SS (its feedthrough to `scan_out[7]` under the 10 ns crossing bound), and no hold miss from it at any corner | route-13, sign-off | met |
+| Outline | 1 : 1.5, 56% start | die 181.12 x 270.54 um (49,000 um2), core 178.96 x 268.38 um, fixed at the freeze; 56.3% at the start with the repaired RTL, 61.2% placed | route-13, `make check-floorplan` | met within the check's 0.5% |
+| Pins | input west, output east, ring and scan south, clocks north | 157 pins, 0 misplaced; the abstract equals release 1.0's and 1.1's | route-13, `make check-floorplan integration-check` | met |
+| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (121,262 of 121,263 signal nets routed; the one left is a TIELO output without a load), none above M7; supply on M1, M2, M3, M5, M6, M8, M9 | route-13, `make check-floorplan` | met |
+| SLVT share | at most 25% of cells | 1,618 of 120,363 cells SLVT (1.3%) in the final database, taps and fill left out; 53 cells RVT | route-13, `make check-floorplan` in `make signoff` | met |
+| Static IR drop | 2% per rail | VDD 0.68%, VSS 0.73% at the workload's power (66.8 mW), worst at tile bank 0's macro, fed over the M9 block pins | route-13, sign-off | met |
+| Core clock insertion at SS | at most 360 ps (release 1.1's target) | 334.0 ps (216.4 ps at FF); `ring_clk` 306.4 ps (202.9 ps) | route-13, sign-off | met |
+| Clock network power at the workload | at most 8.0 mW (release 1.1's target) | 7.63 mW; total 66.82 mW (registers 11.09, combinational 5.11) | route-13, sign-off | met |
 | Kasai input rate | 2 samples a cycle | 2.0 | bench workload | met |
-| Unwrapper rate | at most 3.5 cycles a pixel | 3.24 (port measure, an upper bound) | bench workload | met |
-| Histogram file | report area and loop slack at SS | 4,070 cells (714 registers), 601.9 um2; loop slack +263.7 ps on the final database with extracted wires | route-8, `make hist-report` | reported |
-| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,440 to 2,445 flops a chain; shift simulation passes on all eight in the final netlist, and fails as required on a broken chain | route-8, `make scan-shift` | met |
-| Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form: no control output, reset register or clock-gate enable unknown after 100 ns of reset; fails as required on the two bad cases | `make reset-xcheck` | met |
-| Clock skew (own limit, 10% of the period) | 94.1 ps | register to register 69.7 ps at SS, 49.4 ps at FF; insertion 476.6 to 546.3 ps at SS; port registers within 33.8 ps of the mean at SS, 15.7 ps at FF; 18 clock pins over 60 ps of slew at SS (worst 64.9 ps), which no limit judges at that corner (sign-off's TT limit passes); 9,372 hold buffers, 683.2 um2 | route-8, `make clock-report` | met |
-| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | clocks passes, 16 of 16 items, both modes: worst port register 33.8 ps from the mean at SS, 20.8 ps at TT, 15.0 ps at FF, 0 of 239 over; worst clock-pin slew 50.3 ps at TT, 0 of 19,530 pins over | route-8, `signoff run` | met |
-| Routing | no overflow, no DRC | global route without overflow, 1,173,742 um; detailed route 0 violations after 6 iterations (90 minutes at twelve threads, peak 43.6 GB), 929,197 um, 1,349,897 vias; sign-off routing, drc and lvs pass on the final database and its GDS | route-8 | met |
-| Bench, coverage, mutants | sign-off bars | pass; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-8, source checks | met, survivors listed |
-| Netlist checks | structure, equiv, rtl, crossings, gatesim | pass on the final netlist | route-8 | met |
-| Cells | about 50,000 (estimate) | 113,878 at synthesis | place-2 | see below |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cef0dee), and kept in views/release_1_0 since release 1.1's views (eco-11's, commit cf427ae) took their place in views/; sign-off's rebuilt check passes; the trial top places the block, joins its supply and meets every port budget at SS and FF (worst hold slack 27.9 ps, ring outputs at FF), and fails as required on the broken view (doc/integration.rst) | route-8, `make views integration-check` | met |
-| CI | 20 minutes | on a clean clone with an empty HOME, alone on the machine: synthesis 6.7 minutes (one yosys run; a parallel make had run it twice, runs/ci_e745176.rst), floorplan to global placement 5.7 minutes without the timing-driven passes, the floorplan check and `--early` after it, beside the source checks (mutants 5.5 minutes) | ci-e745176 | `.ci/run` on a clean checkout of commit e745176 passed in 15.0 minutes (898 s); commit c9782a0 took 1,284 s | met |
-| Sign-off | SIGNOFF PASS | `signoff run signoff/doppler_engine.toml -D flow=build/flow --record` on the release build (59 minutes): SIGNOFF PASS, 29 checks passed, frozen, antenna, levels, faults and record not applicable (record wrote runs/signoff.csv, which release 1.1's record has since replaced); `signoff/pending` is empty; with `--release` on the same build (48 minutes): SIGNOFF PASS, 30 checks passed, goals and record passing | route-8, release 1.0 | signed off, released |
+| Unwrapper rate | at most 3.5 cycles a pixel, 14,336 cycles a tile | 2.97 on the workload (port measure, an upper bound); 13,582 busy cycles on the tile whose queue overflows, 13,713 at the ports | bench workload and `full_queue`; runs/unwrap_rate.rst | met |
+| Histogram file | report area and loop slack at SS | 4,162 cells (714 registers), 608.7 um2; loop slack +290.4 ps, worst slack into the file +264.6 ps, on the final database with extracted wires | route-13, `make hist-report` | reported |
+| Scan | eight chains, 0 to 6 on core_clk, 7 on ring_clk | 2,453 to 2,454 flops a chain on core_clk, 2,445 on ring_clk; shift simulation passes on all eight in the final netlist, and fails as required on a broken chain | route-13, `make scan-shift` | met |
+| Four-state reset | no control output unknown after reset | passes on the RTL and on its multiplexer form (474 register slices, 59 clock gates), and fails as required on the two bad cases | `make reset-xcheck` | met |
+| Clock skew (own limit, 10% of the period) | 94.1 ps | register to register 55.9 ps at SS, 47.5 ps at FF; port registers within 22.4 ps of the mean at SS; hold repair 7,401 buffers (539.5 um2): register to register 3,471, scan 1,697, port inputs 149, macro inputs 2,084 | route-13, `make clock-report` | met |
+| Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | clocks passes, 16 of 16 items, both modes: worst port register 19.4 ps from the mean at SS, 0 of 241 over; worst clock-pin slew 43.0 ps at TT, 0 of 19,620 pins over (route-12: 62.8 ps on one pin) | route-13, sign-off | met |
+| Routing | no overflow, no DRC | global route without overflow, 1,182,614 um; detailed route 0 violations (45 minutes at twelve threads, peak 42.7 GB), 939,147 um, 1,335,723 vias; sign-off routing, drc and lvs pass on the final database and its GDS | route-13 | met |
+| Bench, coverage, mutants | sign-off bars | pass, 12 bench runs; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-13, source checks | met, survivors listed |
+| Netlist checks | structure, equiv, rtl, crossings, gatesim | structure, equiv, crossings and gatesim pass on the final netlist; rtl fails (see Sign-off) | route-13 | open |
+| Cells | about 50,000 (estimate) | 115,111 at synthesis | route-13 | see Outline and RTL |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cbbb934); sign-off's rebuilt check passes; the integration check passes and fails as required on its broken views (doc/integration.rst) | route-13, `make views integration-check` | met |
+| CI | 20 minutes | `.ci/run` on a clean clone of commit cbbb934 with an empty HOME passed in 27.1 minutes beside route-13's sign-off and own checks; on a clean clone of 052c1d6, beside route-12's early stages, in 10.5 minutes | `.ci/run` on clean clones of cbbb934 and 052c1d6 | met on 052c1d6; over on cbbb934 while the machine ran a sign-off beside it |
+| Sign-off | SIGNOFF PASS | `make signoff RECORD=--record`: SIGNOFF FAIL, 27 checks passed, 2 failed: slack (hold -3.1 ps at FF in shift on `scan_in[2]`) and rtl (1,315 of 19,614 registers' next states not proved, with 128 registers of the RTL and 111 of the netlist left without a partner; route-12, of the same RTL and synthesis, passed it with 19,679 of 19,683 proved and 64 random runs; the cause was not read); the record that it wrote is not committed | route-13 | open |
 
-The size is about 114,000 cells at synthesis against the estimate of 50,000:
+## Releases
+
+**Release 1.1** is commit 095ff82, the commit that adds its record,
+runs/release_1_1.rst; the repository keeps no tags. It keeps release 1.0's
+RTL (commit c5a4050), outline, macro places, pins, constraints and locked
+limits, and has new clock trees: `core_clk` reaches its registers 328.3 ps
+after the pin at SS (1.0: 479.7 ps), at 7.55 mW of clock power (10.56 mW).
+Its build is run eco-11, and `make signoff RECORD=--record` and `signoff run
+--release` on it printed SIGNOFF PASS. Its views are kept unchanged in
+`views/release_1_1`. Release 1.1 is rebuilt by `git checkout 095ff82` and
+`make signoff` from an empty `build/` at the default of twelve threads; a
+clean build of its views' commit, cf427ae, gave eco-11's databases and views
+byte for byte (runs/release_1_1.rst, Clean rebuild). Its figures against
+release 1.0 are in runs/release_1_1.rst.
+
+**Release 1.0** is commit c9782a0. Its RTL, flow, constraints and sign-off
+configuration are those of commit fe596b1, and its views those of commit
+cef0dee, kept unchanged in `views/release_1_0`. `signoff run --release` on
+route-8's build printed SIGNOFF PASS with 30 checks passed
+(runs/release_1_0.rst). It is rebuilt by `git checkout c9782a0` and `make
+signoff THREADS=12` from an empty `build/`, since that commit's Makefile
+defaults to eight threads.
+
+## Outline and RTL
+
+The outline was fixed at the RTL freeze, commit c5a4050, whose synthesis had
+113,878 cells and 15,083 um2 of standard cells beside 11,814 um2 of macros,
+with `HIST_BINS` at 32. At 56% starting utilization and a core 1.5 times as
+tall as wide, the die is 181.116 um wide and 270.540 um tall (49,000 um2),
+and the core, 1.08 um inside it, is 178.956 by 268.380 um (48,028 um2). The
+outline stands as goals in `signoff/doppler_engine.toml`. Since the freeze
+the RTL has changed only for the repairs of runs/rtl_repairs.rst, each with a
+bench case that fails on c5a4050. Their synthesis has 115,111 cells and
+15,249 um2 of standard cells, 56.3% of the fixed core at the start.
+
+The size is about 115,000 cells at synthesis against the estimate of 50,000:
 the unwrapper (about 49,600 cells, its queue chains, write ring and word cache
 in flip-flops), the control unit with four copies of the 904-bit register set
 (28,200) and the front end (17,200). `HIST_BINS` is 32, the value within 32 to
 64 that comes nearest the estimate.
-
-## RTL freeze
-
-The RTL is frozen at commit c5a4050. Its synthesis has 113,878 cells and
-15,083 um2 of standard cells beside 11,814 um2 of macros, with `HIST_BINS` at
-32. At 56% starting utilization and a core 1.5 times as tall as wide, the die
-is 181.116 um wide and 270.540 um tall (49,000 um2), and the core, 1.08 um
-inside it, is 178.956 by 268.380 um (48,028 um2). The outline stands as goals
-in `signoff/doppler_engine.toml`. A later RTL change needs a reason from a
-report, a review or a failing test, recorded in runs/.
 
 ## Layout of the repository
 
@@ -207,7 +181,7 @@ report, a review or a failing test, recorded in runs/.
 | doc/ | the specification, interface, microarchitecture, floorplan and verification documents, and the design review |
 | flow/ | synthesis settings, constraints by mode, and the Tcl stages from floorplan to GDS and the hand-off views |
 | scripts/ | the project's own checks: floorplan and scan targets, scan shift, four-state reset, clock tree, the trial top for the views, the mutant proofs |
-| views/ | the committed LEF abstract and Liberty timing models, generated by `make views` |
+| views/ | the committed LEF abstract and Liberty timing models, generated by `make views`, and those of releases 1.0 and 1.1 |
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the table of runs, their records and the layout picture |
 
@@ -224,8 +198,8 @@ as installed on the build machine.
 |---|---|
 | `make ci` | the test command: the sign-off checks on sources (lock, design, bench, mutants, coverage), the flow through global placement without its timing-driven passes, the floorplan and scan check on that legalized database (and its check on a bad floorplan), and `signoff run --early` on it |
 | `make synth`, `make floorplan`, `make global`, `make place`, `make cts`, `make stitch`, `make hold`, `make route`, `make gds`, `make views` | the flow stages; each saves a database under `build/flow/` and restarts from the stage before it; `make route` ends with an ECO stage on the routed database's own extraction that moves no wire: cells of setup paths within 5 ps of failing go to SLVT, cells of hold paths within 7 ps of failing go to RVT (the launching register and the data cells), and a fresh session applies the list |
-| `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks (`RECORD=--record` renews runs/signoff.csv) |
-| `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
+| `make signoff` | the flow to GDS and the views, `signoff run` on the result, then the project's own checks, the floorplan check on the final database among them (`RECORD=--record` renews runs/signoff.csv) |
+| `make check-floorplan`, `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make integration-check`, `make mutant-proofs` | the project's own checks, each with a `-bad` target that shows it failing on a bad input |
 | `make hist-report` | the histogram register file's cell area and the worst setup slack of its accumulate loop at SS |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/unwrap_trace.py` | regenerates `doc/unwrap_trace.txt` |
