@@ -136,8 +136,10 @@ Route-12's final netlist, of the same RTL and the same synthesis, passed the
 same check (19,679 of 19,683 registers proved, 0 differences in 64 random
 runs), and route-13's gatesim, equiv and structure checks pass. The final
 netlist holds the register names that the check lists as without a partner
-(``u_unwrapper/column_word[15][3]$_SDFFCE_PN0P_`` among them). Why the
-matching differs was not read, so the check stands as failed.
+(``u_unwrapper/column_word[15][3]$_SDFFCE_PN0P_`` among them). ``signoff run
+--only rtl`` alone on the idle machine (916 s) gave the same lines, so the
+result is no time-out of the loaded run. Why the matching differs was not
+read, so the check stands as failed.
 
 Every other check passed, and the own checks passed with each failing on its
 bad input:

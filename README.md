@@ -63,9 +63,9 @@ Open items:
   are not proved, and 128 registers of the RTL and 111 of the final netlist
   have no partner. Route-12's final netlist of the same RTL and synthesis
   passed it (19,679 of 19,683 proved, 64 random runs without a difference),
-  and route-13's gate-level simulation and equivalence checks pass. The run
-  shared the machine with the own checks and CI; why the matching differs
-  was not read.
+  and route-13's gate-level simulation and equivalence checks pass.
+  `signoff run --only rtl` alone on the idle machine gave the same result, so
+  it is no time-out of a loaded run; why the matching differs was not read.
 - Sign-off's hold check misses by 3.1 ps on `scan_in[2]` in the shift mode at
   FF (above). The hold stage leaves 13.8 ps on estimated wires, and on this
   path the routed wires took 15 ps of it. The next build needs more margin on
@@ -126,7 +126,7 @@ Timing is sign-off's, on wires extracted from the final database.
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | structure, equiv, crossings and gatesim pass on the final netlist; rtl fails (see Sign-off) | route-13 | open |
 | Cells | about 50,000 (estimate) | 115,111 at synthesis | route-13 | see Outline and RTL |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (cbbb934); sign-off's rebuilt check passes; the integration check passes and fails as required on its broken views (doc/integration.rst) | route-13, `make views integration-check` | met |
-| CI | 20 minutes | `.ci/run` on a clean clone of commit cbbb934 with an empty HOME passed in 27.1 minutes beside route-13's sign-off and own checks; on a clean clone of 052c1d6, beside route-12's early stages, in 10.5 minutes | `.ci/run` on clean clones of cbbb934 and 052c1d6 | met on 052c1d6; over on cbbb934 while the machine ran a sign-off beside it |
+| CI | 20 minutes | `.ci/run` on a clean clone of commit 9d3465f with an empty HOME passed in 9.7 minutes beside one sign-off check; on cbbb934 in 27.1 minutes beside route-13's sign-off and own checks; on 052c1d6 in 10.5 minutes | `.ci/run` on clean clones of 9d3465f, cbbb934 and 052c1d6 | met: 9.7 minutes on 9d3465f |
 | Sign-off | SIGNOFF PASS | `make signoff RECORD=--record`: SIGNOFF FAIL, 27 checks passed, 2 failed: slack (hold -3.1 ps at FF in shift on `scan_in[2]`) and rtl (1,315 of 19,614 registers' next states not proved, with 128 registers of the RTL and 111 of the netlist left without a partner; route-12, of the same RTL and synthesis, passed it with 19,679 of 19,683 proved and 64 random runs; the cause was not read); the record that it wrote is not committed | route-13 | open |
 
 ## Releases
