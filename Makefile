@@ -230,7 +230,26 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.spef views
 	signoff run signoff/doppler_engine.toml -D flow=$(FLOW_BUILD) $(RECORD)
 	$(MAKE) hist-report check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-bad-registers \
 	  mutant-proofs mutant-proofs-bad clock-report clock-report-bad integration-check integration-check-bad integration-check-bad-lef \
+	  rtl-inputs rtl-inputs-bad \
 	  HIST_STAGE=final CHECK_ODB=$(FLOW_BUILD)/final.odb SCAN_NETLIST=$(FLOW_BUILD)/final.v CLOCK_ODB=$(FLOW_BUILD)/final.odb
+
+# stand-in for sign-off's rtl check (pending list): the RTL, design.json
+# and synthesis netlist are those of route-12, whose rtl check passed; the
+# bad case gives the final netlist as the synthesis netlist
+RTL_RECORD := runs/rtl_check_route_12.sha256
+
+.PHONY: rtl-inputs rtl-inputs-bad
+
+rtl-inputs: scripts/rtl_inputs.py $(RTL_RECORD)
+	mkdir -p $(OWN_CHECKS)
+	python3 scripts/rtl_inputs.py check $(RTL_RECORD) --synth $(SYNTH_NETLIST) > $(OWN_CHECKS)/rtl_inputs.log 2>&1 || (cat $(OWN_CHECKS)/rtl_inputs.log; exit 1)
+	tail -1 $(OWN_CHECKS)/rtl_inputs.log
+
+rtl-inputs-bad: scripts/rtl_inputs.py $(RTL_RECORD)
+	mkdir -p $(OWN_CHECKS)
+	! python3 scripts/rtl_inputs.py check $(RTL_RECORD) --synth $(FLOW_BUILD)/final.v > $(OWN_CHECKS)/rtl_inputs_bad.log 2>&1
+	grep -q "^FAIL build/flow/synth.v: $(FLOW_BUILD)/final.v has " $(OWN_CHECKS)/rtl_inputs_bad.log
+	grep -q "^rtl inputs: FAIL, 1 of 36 files differ" $(OWN_CHECKS)/rtl_inputs_bad.log
 
 # the source checks run beside the flow, which holds the machine's other
 # cores from synthesis through global placement

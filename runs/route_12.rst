@@ -108,8 +108,24 @@ The path that stays short runs from ``scan_in[2]`` through its port buffer,
 already RVT, to the scan input of ``u_bulk_phase/u_band_writer.assembly[82]``,
 already RVT too, so no swap is left on it. Its capture clock comes 28.5 ps
 after the port's reference register at FF, behind a leaf buffer of 47.4 ps.
-The hold stage had left at least 13.8 ps on the estimated wires, and the
-routed wires took 15 ps of it. ``signoff run --only slack`` on the build read
+The hold stage had left +20.1 ps on this path, and the routed wires took
+21.5 ps of it (hold stage's database with estimated wires, against the ECO's
+extraction, at FF):
+
+=================================  ==============  ==============
+Part of the path                   Hold stage      Routed
+=================================  ==============  ==============
+Reference register's clock pin     213.4 ps        201.5 ps
+Port buffer and wire to SI         57.8 ps         37.1 ps
+Capture clock pin                  242.5 ps        230.0 ps
+Slack                              +20.1 ps        -1.4 ps
+=================================  ==============  ==============
+
+The estimate put 18 ps more on the wire from the port buffer to the scan
+input than extraction did, and the constraints picked another reference
+register (``u_line_buffer.read_data[7]`` at the hold stage,
+``u_tile_bank3.read_data[40]`` on the routed wires), which arrived 12 ps
+earlier. ``signoff run --only slack`` on the build read
 the same path:
 
 .. code-block:: text
@@ -161,7 +177,7 @@ Abstract against release 1.1         4 pins moved           equal
 
 The hold miss needs a cell on the port's path, which the swap-only ECO cannot
 add. The hold stage repairs at 15 ps on estimated wires for every path, and
-port-input paths whose capture leaf runs late on routed wires need more. The
+the scan inputs' paths, a port buffer and one long wire, need more. The
 record that ``--record`` wrote was not committed, and runs/signoff.csv stays
 release 1.1's.
 
