@@ -212,7 +212,7 @@ by reading found the five faults below.
      - Open. The reading found 4,166 of route-8's 9,372 hold buffers on macro
        inputs, 4.67 a pin. The constraints now set the macros' 10% check
        derate early as well as late, so their 50 ps hold check reads 55 ps;
-       route-13 takes 2,084 hold cells on macro inputs for it. Route-10: 1,947 hold cells on macro inputs, 3,621
+       route-13 and route-14 take 2,084 hold cells on macro inputs for it. Route-10: 1,947 hold cells on macro inputs, 3,621
        register to register and 1,724 on scan (``make clock-report``).
        Release 1.1 (run eco-11): 1,817 on macro inputs, 3,425 register to
        register and 1,766 on scan; the register and scan target of at most
@@ -238,7 +238,12 @@ by reading found the five faults below.
        route-11's routed database it swapped 62 cells to RVT and ended at
        +7.1 ps; the whole sign-off of that build (``--record`` and
        ``--release``) reads +7.1 ps of hold at FF in both modes
-       (runs/release_1_1.rst).
+       (runs/release_1_1.rst). Route-13 missed by 3.1 ps in the shift mode
+       on ``scan_in[2]``, whose path is a port buffer and one long wire: it
+       read +20.1 ps at the hold stage and lost 21.5 ps to the routed wires,
+       and no swap was left on it. The hold stage now repairs the scan
+       inputs' paths to 20 ps over its margin (commit 82a88e1); route-14
+       reads +6.0 ps at FF in both modes (runs/route_12.rst).
    * - CT-4
      - Leaves sized to the slew limit fail once a macro's 25 fF clock pin is
        hung on them after the tree is built.

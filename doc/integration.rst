@@ -3,14 +3,16 @@ Integration
 
 ``doppler_engine`` is handed to the processor's top level as one hard macro on
 ASAP7, with its supply on M8 and M9 and its signal pins on M4 and M5. The
-views under ``views/`` are those of run route-13, a build of the RTL of
+views under ``views/`` are those of run route-14, a build of the RTL of
 commit 052c1d6, which repairs four faults of release 1.1 at its ports. That
-build is laid out and its own checks pass, but its sign-off fails on one
-hold path of a scan input in the shift mode (-3.1 ps at FF) and on the rtl
-check, so it is not released. The figures below are route-13's where they
-name no release. Route-13's abstract equals release 1.1's and 1.0's byte for
-byte, and its timing models differ from release 1.1's by a few picoseconds
-of insertion delay (see Clocks). Release 1.1's views (commit 095ff82), the
+build is laid out, its own checks pass, and its sign-off prints SIGNOFF OPEN:
+every check passes but the rtl check's registers item, which the sign-off
+command cannot judge on this layout and which stands on the pending list
+with the project's stand-in (see the README), so it is not released. The
+figures below are route-14's where they name no release. Route-14's abstract
+equals release 1.1's and 1.0's byte for byte, and its timing models differ
+from release 1.1's by a few picoseconds of insertion delay (see Clocks).
+Release 1.1's views (commit 095ff82), the
 last signed-off release, are kept unchanged in ``views/release_1_1`` and
 release 1.0's in ``views/release_1_0``. A top that took release 1.0 must
 rebalance its clock to the shorter insertion delay of release 1.1 and later
@@ -120,7 +122,7 @@ VDD   0.73% (5.10 mV)              0.68% (4.79 mV)              1.32% (9.2 mV)
 VSS   0.91% (6.35 mV)              0.73% (5.12 mV)              1.27% (8.9 mV)
 ====  ===========================  ===========================  ================================
 
-Route-13's drop is release 1.1's on both rails (VDD 0.68%, VSS 0.73%, at tile bank 0's macro). Release 1.1's drop is below release 1.0's on both rails, so a top sized to
+Route-14's drop is release 1.1's on both rails (VDD 0.68%, VSS 0.73%, at tile bank 0's macro). Release 1.1's drop is below release 1.0's on both rails, so a top sized to
 release 1.0's share keeps its margin. Eco-11 has route-11's cells and wires,
 and its drop equals route-11's. Its worst point on each rail is tile
 bank 0's macro, at (141.3, 227.3) um. Run route-10, with the same tree but
@@ -142,22 +144,22 @@ that mean.
 =========  ===============  ===================  ===================  =============  =============
 Clock      Period           Models, SS (ps)      Models, FF (ps)      Sign-off, SS   Sign-off, FF
 =========  ===============  ===================  ===================  =============  =============
-core_clk   941 ps; 10 ns    280.4 to 351.3       184.5 to 243.9       334.0 ps       216.4 ps
+core_clk   941 ps; 10 ns    280.5 to 351.0       183.9 to 244.2       335.0 ps       217.0 ps
            in shift
-ring_clk   10 ns            256.9 to 364.4       173.2 to 253.4       306.4 ps       202.9 ps
+ring_clk   10 ns            257.7 to 383.2       173.9 to 269.9       307.4 ps       203.9 ps
 =========  ===============  ===================  ===================  =============  =============
 
-The clock pins load the top's tree with 10.20 fF (``core_clk``) and 11.69 fF
-(``ring_clk``) at SS, and 10.65 fF and 11.92 fF at FF. The top's registers
+The clock pins load the top's tree with 10.72 fF (``core_clk``) and 11.62 fF
+(``ring_clk``) at SS, and 11.18 fF and 11.85 fF at FF. The top's registers
 that exchange data with the block should see each clock at the block's
 insertion delay, which the integration check takes as the middle of the
-models' range: 315.9 ps at SS and 214.2 ps at FF for ``core_clk``, 310.7 ps
-and 213.3 ps for ``ring_clk``. Against release 1.1's models (310.5, 207.8,
-284.3 and 198.2 ps) that is 5.4 and 6.4 ps later on ``core_clk`` and 26.4
-and 15.1 ps later on ``ring_clk``. The integration check on route-13's
+models' range: 315.8 ps at SS and 214.1 ps at FF for ``core_clk``, 320.4 ps
+and 221.9 ps for ``ring_clk``. Against release 1.1's models (310.5, 207.8,
+284.3 and 198.2 ps) that is 5.3 and 6.3 ps later on ``core_clk`` and 36.1
+and 23.7 ps later on ``ring_clk``. The integration check on route-14's
 views passes every port group at that insertion; at release 1.0's insertion
-it reports -69.5 ps of setup on the A-scan inputs and -75.9 ps on
-``vel_ready`` at SS, and +11.6 ps of hold on the ring outputs at FF.
+it reports -63.7 ps of setup on the A-scan inputs and -69.6 ps on
+``vel_ready`` at SS, and +12.7 ps of hold on the ring outputs at FF.
 
 Change of the clock interface from release 1.0
 ----------------------------------------------
@@ -243,7 +245,7 @@ Chain  Clock       Flops   Inverts
 7      ring_clk    2,445   yes
 =====  ==========  ======  =========
 
-The lengths above are release 1.1's. Route-13's chains 0 to 6 hold 2,453 or
+The lengths above are release 1.1's. Route-14's chains 0 to 6 hold 2,453 or
 2,454 flops and chain 7 holds 2,445, and the shift simulation of its final
 netlist passed on all eight chains.
 

@@ -1,5 +1,5 @@
-Route-12 and route-13: the repaired RTL laid out
-================================================
+Route-12 to route-14: the repaired RTL laid out
+===============================================
 
 Route-12
 --------
@@ -184,4 +184,159 @@ release 1.1's.
 .. image:: layout_route_13.png
 
 The picture is route-13's final database, written by ``make picture
+PICTURE_ODB=build/flow/final.odb``, supply nets hidden.
+
+A routed repair with a cell
+---------------------------
+
+Before route-14, a delay buffer on the short path was tried on route-13's
+routed database, with scripts that are not committed. The ECO stage listed
+the one endpoint left below its 7 ps margin and a BUFx2 in RVT for it, and
+the apply stage put the buffer beside the scan input with every other cell
+locked, destroyed the wires of the two nets whose pins changed and routed
+them globally again (2 nets, 124 um). Detailed routing then failed twice:
+with the whole design's guides kept from global routing, it held 41 GB in its
+guide post-processing for 15 minutes and was stopped; with only the two nets'
+12 guides, it loaded at 40 GB, ran its first iteration over every worker of
+the die (90% done after 15 minutes, with 243 violations) and stopped with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_kasai_front/u_line_buffer_control.current_samples\[36\]$_DFF_P_/SE does not have access point
+
+on a pin that the edit had not touched. A cell added to the routed database
+thus costs a whole detailed route here, so the repair went to the hold stage.
+
+Route-14
+--------
+
+Route-14 is route-13's database through the scan flops' stitching
+(``stitched.odb`` and the stages before it, copied into an empty build
+folder), and the flow of commit 82a88e1 from the hold stage on, at twelve
+threads (``make views gds`` in a clone of that commit). The hold stage now
+repairs the scan inputs' paths to 20 ps over its 15 ps margin, by a minimum
+input delay of -20 ps on ``scan_in`` in that stage alone. The stage printed
+the scan inputs' hold, with the 20 ps, before and after its repair:
+
+.. code-block:: text
+
+   scan hold: scan_in[2] to u_bulk_phase/u_band_writer.assembly[82]$_DFFE_PP_/SI 0.1 ps
+   scan hold: scan_in[0] to u_delay_buffer.read_data[7]$_DFFE_PP_/SI -42.8 ps
+   ...
+   scan hold: scan_in[2] to u_bulk_phase/u_band_writer.assembly[82]$_DFFE_PP_/SI 18.2 ps
+   scan hold: scan_in[0] to u_delay_buffer.read_data[7]$_DFFE_PP_/SI 30.4 ps
+
+==================  ==============  ==================================================
+Stage               Ended           Result
+==================  ==============  ==================================================
+Hold                02:03           7,407 hold cells for 5,065 endpoints (route-13:
+                                    7,401), hold +13.8 ps; every scan input +18.2 ps
+                                    or more over its extra 20 ps
+Global route        02:09           1,182,642 um, 0 overflow, setup -37.3 ps, hold
+                                    -0.0 ps
+Detailed route      03:00           0 violations, 46 minutes, peak 42.4 GB, 939,237 um
+ECO                 03:06           2,030 SLVT, 62 RVT, setup +8.5 ps, hold +7.1 ps
+Views               03:16           the abstract equals release 1.1's byte for byte
+==================  ==============  ==================================================
+
+.. code-block:: text
+
+   worst slack max -57.0
+   worst slack min -5.4
+   eco round 1: 2030 cells to SLVT, 0 back to LVT, 62 to RVT, setup 8.5 ps, hold 7.1 ps
+   eco round 2: 0 cells to SLVT, 0 back to LVT, 0 to RVT, setup 8.5 ps, hold 7.1 ps
+   eco: 2030 cells to SLVT, 62 to RVT, 0 back to LVT, setup 8.5 ps, hold 7.1 ps
+
+Its views were committed (commit 0e37c52), and ``make signoff
+RECORD=--record`` ran on the build from a checkout of that commit. Sign-off
+printed SIGNOFF FAIL with 28 checks passed: slack passed (36 of 36 items),
+and rtl failed with the same lines as on route-13, 1,315 of 19,614
+registers' next states and the same registers without a partner.
+
+The rtl check
+-------------
+
+Route-13 and route-14 share every stage before the hold stage, and the rtl
+check fails both alike; route-12, of the same RTL and synthesis netlist
+(SHA-256 9115b054... in all three sign-off reports), passes it, and passed it
+again when run alone on 27 December (``signoff run --only rtl``, 1,133 s,
+19,679 of 19,683 registers proved, 0 differences in 64 random runs).
+``scripts/netlist_cec.py`` compares two final netlists with ABC's cec, cut
+at the flip-flops, latches, clock gates and macros, which it matches by
+instance name: every D and SE pin, clock-gate enable and macro input, and
+every output but ``scan_out``, is a compare point (SI and clock pins are left
+out, since the scan order and the trees differ). On the final netlists that
+sign-off wrote from each final database:
+
+==================================  ===================  ===================
+Pair                                Compare points       Result
+==================================  ===================  ===================
+Route-12 against route-13           40,292, 0 unpaired   Networks are equivalent
+Route-12 against route-14           40,292, 0 unpaired   Networks are equivalent
+Route-12 against route-14, one      40,292, 0 unpaired   NOT EQUIVALENT (2
+two-input gate's table changed                           outputs differ)
+==================================  ===================  ===================
+
+Both netlists are thus equal, register by register, to one that the check
+passes, and its report that 1,315 registers' next states differ from the RTL
+is not true of them. The check's item is listed in ``signoff/pending`` with a
+reason that starts with 'tool:'. In its place, ``make rtl-inputs`` checks
+that the RTL files, ``design.json`` and the synthesis netlist are, byte for
+byte, those of route-12's passing run (``runs/rtl_check_route_12.sha256``,
+which ``scripts/rtl_inputs.py write`` made from that run's report), so that
+the step from the RTL to the synthesis netlist that the rtl check proved
+still holds, and sign-off's equiv check proves the final netlist against
+that synthesis netlist. ``make rtl-inputs-bad`` gives the final netlist as
+the synthesis netlist and must fail. This stand-in holds only while the RTL
+and synthesis stay as they are: any change to either makes it fail, and the
+rtl check must then pass again. Why the check's register matching differs
+between the layouts was not read further.
+
+Route-14's sign-off
+-------------------
+
+With the pending row and the stand-in committed (commit a068fb8), ``make
+signoff RECORD=--record`` ran again on route-14's build from a checkout of
+that commit, with CI on a clean clone of the same commit beside it (passed,
+14.7 minutes). Sign-off printed
+
+.. code-block:: text
+
+   SIGNOFF OPEN doppler_engine (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+and the own checks then ran in the same ``make``, each passing and each
+failing on its bad input (``rtl inputs: PASS, 36 files equal to the
+record``, ``clock report: PASS``, ``integration check: PASS``, ``scan shift:
+PASS``, ``mutant proofs: PASS, 7 of 7 checks as expected``, the floorplan
+check on the final database with all items passing). runs/signoff.csv is
+this run's record. The worst hold path is now a port input, ``ascan_data[20]``
+to ``u_kasai_front/u_ascan_input.input_data[20]``, at +6.0 ps at FF in both
+modes, where the ECO stage read +7.1 ps.
+
+===================================  =====================  =====================  =====================
+Figure                               Route-12               Route-13               Route-14
+===================================  =====================  =====================  =====================
+Setup at SS (func)                   +6.4 ps                +5.3 ps                +8.5 ps
+Hold at FF (func / shift)            +7.6 / +7.6 ps         +7.2 / -3.1 ps         +6.0 / +6.0 ps
+Clock-pin slew at TT                 62.8 ps (fails)        43.0 ps                44.6 ps
+core_clk arrival, SS / FF            337.8 / 217.9 ps       334.0 / 216.4 ps       335.0 / 217.0 ps
+Clock power / total                  7.70 / 66.91 mW        7.63 / 66.82 mW        7.63 / 66.83 mW
+Static drop VDD / VSS                0.68% / 0.73%          0.68% / 0.73%          0.68% / 0.73%
+SLVT cells                           not read               1,618 (1.3%)           2,064 (1.7%)
+RVT swaps                            26                     53                     62
+Hold cells (register, scan, macro)   7,219                  7,401 (3,471, 1,697,   7,407 (3,471, 1,697,
+                                                            2,084)                 2,084); 155 on port
+                                                                                   inputs
+Wire length                          933,122 um             939,147 um             939,237 um
+Abstract against release 1.1         4 pins moved           equal                  equal
+rtl check                            passes                 fails                  fails (pending, tool)
+===================================  =====================  =====================  =====================
+
+Route-14's databases were not rebuilt from a clean checkout: its stages up
+to the scan flops' stitching are route-13's, and route-13's synthesis and
+floorplan are route-12's, whose inputs have not changed since.
+
+.. image:: layout_route_14.png
+
+The picture is route-14's final database, written by ``make picture
 PICTURE_ODB=build/flow/final.odb``, supply nets hidden.

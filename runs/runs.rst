@@ -9,7 +9,7 @@ detailed routing (route-4: setup before the SLVT swaps, hold after the routed
 hold repair, both in the flow's scan-free constraints; route-6: setup and hold
 before the routed hold repair, in the same constraints; route-6 (final): after
 the setup swaps, in the functional constraints; route-7: after the swaps, in a
-fresh session, in the scan-free constraints; route-8, route-10, route-11, route-12 and route-13: sign-off's figures; eco-11: sign-off's slack check). Route-4b, route-5 and route-9
+fresh session, in the scan-free constraints; route-8, route-10, route-11, route-12, route-13 and route-14: sign-off's figures; eco-11: sign-off's slack check). Route-4b, route-5 and route-9
 give their figures at global routing (route-9 with the hold stage of commit 6ba3d8f). Clocks are ideal before the tree and propagated after it. Area is the design area that the placer reports, with its
 utilization of the core.
 
@@ -85,6 +85,10 @@ route-13    052c1d6, flow a332c86      routed, ECO, views,      +5.3      0     
                                        whole sign-off: hold
                                        (scan_in[2], shift) and
                                        rtl fail
+route-14    052c1d6, flow 82a88e1      hold stage on, ECO,      +8.5      0           +6.0     0         0        not read           route_12.rst
+                                       views, whole sign-off:
+                                       rtl fails (pending,
+                                       tool), the rest passes
 ==========  =========================  =======================  ========  ==========  =======  ========  =======  =================  ==============
 
 The source checks of sign-off are recorded in ``source_checks.rst``, and the
