@@ -82,6 +82,9 @@ Open items:
   `u_kasai_front/u_ascan_input.input_data[20]`, a port input whose budget
   counts from the reference register that the constraints pick; the ECO
   stage read +7.1 ps on its own extraction.
+- Route-14 was not rebuilt from a clean checkout: its stages up to the scan
+  flops' stitching are route-13's, and route-13's synthesis and floorplan
+  are route-12's, whose inputs have not changed since (runs/route_12.rst).
 - Hold repair on register and scan paths is 5,168 buffers (3,471 and 1,697)
   against the target of at most 2,405 that release 1.1 set (release 1.1:
   5,191); not judged by sign-off.
