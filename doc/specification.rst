@@ -254,8 +254,21 @@ moves it into the core's pending copy. Ring writes are accepted at full rate
 while the handshake runs, and change only the writable copy. A ``COMMIT`` write
 while a commit is in flight is held and started when the first completes. Every
 ``COMMIT`` commits the registers as they stand at its own write, also when it is
-held or written during a core reset, and replaces the set of a held ``COMMIT``
-that has not started.
+held (with core_clk faster than 300 MHz) or written during a core reset, and
+replaces the set of a held ``COMMIT`` that has not started. A held ``COMMIT``
+takes the set on the ring_clk edge after the transfer in flight ends. That
+transfer's request passes two synchronizer stages and the acknowledge flop at
+core_clk, and its acknowledge two synchronizer stages at ring_clk, so the set is
+taken on the third ring_clk edge after the transfer starts when the acknowledge
+leaves the core within one ring_clk period. A ``COMMIT`` can be held from the
+first edge after a transfer starts, and the next register write can land two
+edges later, on that third edge, where the copy takes the values from before the
+write. So three core_clk periods must fit in one ring_clk period of 10 ns. Where
+the transfer in flight was started by a ``COMMIT`` write, the next ``COMMIT``
+comes two edges after the start at the earliest, and three core_clk periods must
+fit in two ring_clk periods (core_clk faster than 150 MHz). With a slower
+core_clk, a register write that lands before the held ``COMMIT`` takes the set
+is committed with it.
 
 A B-scan uses one setting throughout. When a B-scan's first A-scan is admitted,
 at the end of its entry-copy wait, the core copies its pending copy into an
@@ -284,9 +297,10 @@ Case                                         Outcome
 ===========================================  ============================================================
 ``ascan_first`` before beat 512              The new first beat is taken. ``ascan_ready`` is then low
                                              before its beat 1 while the current A-scan is completed with
-                                             zero samples and flushed, and for any wait that the new
-                                             A-scan would have had at its beat 0. Counted in
-                                             ``INPUT_ERRORS``.
+                                             zero samples and flushed, and then, for an A-scan that
+                                             continues its B-scan, until a delay-buffer slot is free, or,
+                                             for one that starts a B-scan, for its entry-copy wait.
+                                             Counted in ``INPUT_ERRORS``.
 Beat without ``ascan_first`` after beat 511  Accepted and discarded. Counted once an A-scan.
 Offset above 768                             Taken as 768.
 First beat after a core reset                Beats are accepted and discarded until one has both

@@ -52,7 +52,7 @@ default, `THREADS ?= 12`, is the count that the builds are made at.
 
 | Item | Change | Shown by | State |
 |---|---|---|---|
-| `COMMIT` during a core reset | The committed copy loads at the `COMMIT` write, or on the edge after the transfer in flight returns its acknowledge, also during a core reset; only the request waits for the reset to end | bench run `reset_commit` fails on c5a4050 (the B-scan took the registers written after the `COMMIT`) and passes | closed at the rated clocks; see Open items |
+| `COMMIT` during a core reset | The committed copy loads at the `COMMIT` write, or on the edge after the transfer in flight returns its acknowledge, also during a core reset; only the request waits for the reset to end | bench run `reset_commit` fails on c5a4050 (the B-scan took the registers written after the `COMMIT`) and passes | closed; a held `COMMIT` keeps the set of its own write with core_clk faster than 300 MHz (specification, Configuration) |
 | First B-scan after a core reset | The ring sends the committed set after every core reset, and the core holds a B-scan's entry until it has arrived (at most 50 ns after `core_reset_n` rises; 33.1 ns seen) or until a ring reset | `reset_commit` fails on c5a4050 (reset values used) and passes | closed |
 | Unwrap rate on a tile whose queue overflows | The word cache keeps 12 lines with fixed-order victims, a pop's pushes give no look-up hint, the resume scan skips the words that the scan behind the flood saw closed, and it ends once every pixel is popped: 13,582 cycles (was 14,766) on that tile | bench run `full_queue` fails on c5a4050 (14,897 cycles at the ports, entry wait 14,348) and passes (13,713, 13,164); runs/unwrap_rate.rst | closed |
 | Close of a B-scan without a column | No close marker goes down the pipeline; the next B-scan is admitted with its first beat, or `bscan_empty` ends the wait in the flush | `full_queue` and `close_held` fail on c5a4050 (30 and 4,089 cycles) and pass (0) | closed |
@@ -88,12 +88,6 @@ Open items:
 - Hold repair on register and scan paths is 5,168 buffers (3,471 and 1,697)
   against the target of at most 2,405 that release 1.1 set (release 1.1:
   5,191); not judged by sign-off.
-- A `COMMIT` written while a transfer is in flight takes the set when that
-  transfer's acknowledge returns, within three ring_clk edges at the rated
-  clocks, which is no later than the next write frame can land. With
-  `core_clk` far below its rated frequency a write could land first. A held
-  copy of the set would close this, but its 904 flip-flops filled the fixed
-  core to 56.8%.
 - The repaired RTL fills the fixed core to 56.3% at the start against the
   56% that sized it at the freeze (synthesis 15,249.4 um2 of cells against
   15,083.1); the floorplan check allows 0.5%.
