@@ -171,7 +171,12 @@ ring            back-to-back writes, every register read back, read-only and
 resets          each reset alone in mid traffic, a sweep of core and ring resets
                 across the commit handshake with both toggle parities, both resets
                 together at 100 ns, and an access in the first cycle after each
-twice           one line-buffer depth written with different data three times
+twice           one line-buffer depth written with different data three times,
+                then eight one-column B-scans whose best pixel is in place 0 to
+                7 of its eight-pixel word in turn: quality 7 at that one depth
+                (40 to 47) and at depths 187 to 193, on a phase ramp of 40
+                counts a depth, so that a seed at any other quality 7 pixel
+                gives every pixel of the column another turn count
 reset_commit    a ``COMMIT`` written during a core reset and followed by writes
                 before the reset ends, then a B-scan whose beat 0 waits at the
                 port through a core reset and is taken as the reset ends, each

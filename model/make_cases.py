@@ -441,8 +441,61 @@ def resets(rng):
     return stimulus
 
 
+def lane_scan(lane):
+    scan = Scan(2, 300)
+    scan.amplitude[:] = 600
+
+    # quality 7 at band depth 40 + lane alone (lane: the pixel's place in its
+    # word), where the window meets eight samples of 1,640, and at depths 187 to
+    # 193, where it meets five or more of 2,047
+    for n in range(2):
+        scan.amplitude[n, scan.band(n, 40 + lane, 47 + lane)] = 1640
+        scan.amplitude[n, scan.band(n, 190, 197)] = 2047
+    scan.vessel((0, 0), (0, 255), 40.0)
+    return scan
+
+
+def word_tree_best(quality, pair=None):
+    # the best pixel as the band cropper finds it: for each word, the better of each
+    # lane pair, then of each half, then of the word, ties to the lower lane; then
+    # the first word in column order of the highest quality. pair, when given, is
+    # read without the top bit of its quality.
+    best = None
+    for column, depths in enumerate(quality):
+        for word in range(BAND // 8):
+            lanes = depths[8 * word:8 * word + 8]
+            picks = []
+            for p in range(4):
+                upper = lanes[2 * p + 1] > lanes[2 * p]
+                value = lanes[2 * p + upper]
+                picks.append((value & 3 if p == pair else value, 2 * p + upper))
+            half = [b if b[0] > a[0] else a for a, b in (picks[0:2], picks[2:4])]
+            value, lane = half[1] if half[1][0] > half[0][0] else half[0]
+            if best is None or value > best[2]:
+                best = (column, 8 * word + lane, value)
+    return best
+
+
+def check_best_lane(bscans):
+    assert len(bscans) == 8
+    for lane, bscan in enumerate(bscans):
+        column = bscan.columns[0]
+        tile = bscan.result.tiles[0]
+        quality = [column.quality]
+        assert model.best_pixel(quality) == word_tree_best(quality) == (0, 40 + lane, 7)
+        assert tile.clamps == 0 and all(value is not None for value in tile.unwrapped[0])
+
+        # read without the top bit, the lane's pair loses the word, and a seed at the
+        # later quality 7 pixels gives every pixel of the column another turn count
+        _, depth, _ = word_tree_best(quality, lane // 2)
+        assert depth != 40 + lane
+        moved = model.unwrap_tile([column.phase], quality, bscan.setting.floor, [(depth, column.phase[depth])])
+        assert all(a != b for a, b in zip(moved.unwrapped[0], tile.unwrapped[0]))
+
+
 def twice(rng):
-    stimulus = Stimulus('twice', 0, 0, 'the same depths written with different data over three A-scans')
+    stimulus = Stimulus('twice', 0, 0, 'the same depths written with different data over three A-scans, '
+                        'then the best pixel in each place of its word')
     stimulus.filler(rng)
     stimulus.configure(2, [((0, 45), (0, 255), 0x4000)], key=0)
     stimulus.commit(key=0)
@@ -455,6 +508,10 @@ def twice(rng):
                       np.roll(sign, n) * q * np.ones(SAMPLES, dtype=np.int64))
     for n, pair in enumerate(samples):
         stimulus.ascan(pair, scan.offsets[n], n == 0, n == len(samples) - 1)
+
+    # then one-column B-scans whose best pixel is in each place of its word in turn
+    for lane in range(8):
+        stimulus.bscan(lane_scan(lane), rng)
     return stimulus
 
 
@@ -463,6 +520,7 @@ def check_twice(outcome):
     merged = (bscan.ascans[0][0] | bscan.ascans[1][0], bscan.ascans[0][1] | bscan.ascans[1][1])
     wrong = model.make_column(bscan.ascans[2], merged, bscan.columns[1].offset)
     assert wrong.phase != bscan.columns[1].phase
+    check_best_lane(outcome.bscans[1:])
 
 
 def graded_scan(rng, count, offset=280):
@@ -559,7 +617,6 @@ def close_held(rng):
     stimulus.nowait.append(stimulus.bscan_number())
     stimulus.bscan(plain_scan(rng, 3), rng)
     return stimulus
-
 
 CASES = {
     'workload': (workload, None),

@@ -164,3 +164,71 @@ The two listed misses stay survivors of the sign-off mutant check, which runs
 only the top-level bench, and the bars pass with them. Not run here: the
 sign-off gate-level runs with the new tile check, on the synthesized and the
 final netlists.
+
+Best pixel in each place of a word
+----------------------------------
+
+The band cropper finds the best pixel of each eight-pixel word with a tree: the
+better pixel of each pair of places (``quality01`` to ``quality67`` in
+``band_cropper.v``), then of each half, then of the word. With ``quality23``
+declared ``[2:1]`` instead of ``[2:0]`` (line 237), the pair of places 2 and 3
+loses the top bit of its quality. On commit a864b3b that fault passed all twelve
+bench runs. Bench run ``twice`` now plays, after its first B-scan, eight
+one-column B-scans whose best pixel is in place 0 to 7 of its word in turn
+(Verification, Runs). ``model/make_cases.py`` checks, as it writes the case,
+that each best pixel is where it is meant to be, that a tree which reads that
+pixel's pair without its top bit picks another pixel, and that a seed there
+changes the U of every pixel of the column. That check failed, as it must, on a
+copy of the generator that put every B-scan's pixel in place 0, and on one
+without the phase ramp.
+
+Each fault below was built alone into the bench (Verilator, with sign-off's
+options) and run with the twelve runs, on the cases of a864b3b and on ``twice``
+as it is now:
+
+====================  ===================================  =====================================
+Fault in              a864b3b's cases                      ``twice`` now
+``band_cropper.v``
+====================  ===================================  =====================================
+line 236,             the twelve runs pass                 fails: B-scan 1 (place 0), beat 0
+``quality01 [2:1]``                                        expected 0074004c, got e074e04c
+line 237,             the twelve runs pass                 fails: B-scan 3 (place 2), beat 0
+``quality23 [2:1]``                                        expected 0074004c, got e074e04c
+line 238,             the twelve runs pass                 fails: B-scan 5 (place 4), beat 0
+``quality45 [2:1]``                                        expected 0074004c, got e074e04c
+line 239,             ``workload`` fails on three tile     fails: B-scan 7 (place 6), beat 0
+``quality67 [2:1]``   times, ``close_held`` on two beats   expected 0074004c, got e074e04c
+                      and a flow table
+====================  ===================================  =====================================
+
+In each failing B-scan every U of the column is two turns (8,192) lower: the
+seed moved from the pixel at band depth 40 + place to the quality 7 pixels at
+depths 187 to 193. The other eleven runs' cases are those of a864b3b.
+
+``signoff run signoff/doppler_engine.toml --only lock,design,bench,mutants,coverage``
+on the working tree with the new ``twice`` (RTL unchanged since a864b3b):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 33 s
+   PASS  coverage     3 of 3 items passed, 40 s
+   PASS  mutants      2 of 2 items passed, 262 s
+         note: survivor 24 (all): rtl/sram_256x128.v:18: u_tile_bank2.macro_enable stuck at 1
+         note: survivor 90 (control): rtl/quality_queue.v:223: '~need0 | buffer_one | room_one'
+               stuck at 1 in 'write_room & (~need0 | buffer_one | room_one)', in the logic of
+               u_unwrapper.u_queue.append_ready_one
+         note: survivor 101 (control): rtl/mode_search.v:69: u_bulk_phase.u_mode_search.read_valid
+               stuck at 1 in 'four_valid <= 1'b0;', in the logic of u_bulk_phase.u_mode_search.four_valid
+   figures: ... rtl_simulation_s=15.929 lines_percent=99.712 branches_percent=99.112
+            mutants_percent=96.667 control_mutants_percent=90
+
+``twice`` takes 65,807 cycles (49,590 before) and 0.7 s under Verilator. The
+longest wait at a B-scan start over all runs is now 17,311 cycles, in
+``twice``, where the first one-column B-scan follows a B-scan of 46 columns;
+the bench holds it to the flow-control limits and it passes.
+
+Not run with the new ``twice``: sign-off's gatesim check, which repeats every
+run on the synthesis and final netlists (it needs a laid-out build; none was
+made here).

@@ -56,6 +56,7 @@ default, `THREADS ?= 12`, is the count that the builds are made at.
 | First B-scan after a core reset | The ring sends the committed set after every core reset, and the core holds a B-scan's entry until it has arrived (at most 50 ns after `core_reset_n` rises; 33.1 ns seen) or until a ring reset | `reset_commit` fails on c5a4050 (reset values used) and passes | closed |
 | Unwrap rate on a tile whose queue overflows | The word cache keeps 12 lines with fixed-order victims, a pop's pushes give no look-up hint, the resume scan skips the words that the scan behind the flood saw closed, and it ends once every pixel is popped: 13,582 cycles (was 14,766) on that tile | bench run `full_queue` fails on c5a4050 (14,897 cycles at the ports, entry wait 14,348) and passes (13,713, 13,164); runs/unwrap_rate.rst | closed |
 | Close of a B-scan without a column | No close marker goes down the pipeline; the next B-scan is admitted with its first beat, or `bscan_empty` ends the wait in the flush | `full_queue` and `close_held` fail on c5a4050 (30 and 4,089 cycles) and pass (0) | closed |
+| Best pixel in each place of a word | Bench run `twice` also plays eight one-column B-scans whose best pixel is in place 0 to 7 of its eight-pixel word in turn, so that a seed at any other pixel changes every U of the column (Verification, Runs); no RTL changed | `band_cropper.v` with `quality23` declared `[2:1]` (line 237) passes the twelve runs of a864b3b and fails `twice` now (B-scan 3, every U two turns lower); the same fault on `quality01` and `quality45` also fails only `twice`, and on `quality67` `workload` and `close_held` already failed (runs/source_checks.rst, Best pixel in each place of a word) | closed |
 | SLVT share in `make signoff` | `make signoff` runs the floorplan check on the final database, `vt_mix` included, and its bad cases | 2,064 of 120,369 cells SLVT (1.7%) in the final database, taps and fill left out; 62 cells RVT | closed |
 | `scan_enable` budget | The shift mode has no case analysis; `scan_enable` has the 4.5 ns budget, minimum 0, against `core_clk` and `ring_clk`, and the hold stage sees it on both clocks | sign-off in the shift mode: worst setup from `scan_enable` +273.7 ps at SS (its feedthrough to `scan_out[7]` under the 10 ns crossing bound), and no hold miss from it at any corner | closed |
 | Macro hold margin | `set_timing_derate -early 1.10 -cell_check` on the macros, so their 50 ps hold check reads 55 ps | hold at FF +6.0 ps in both modes; hold repair on macro inputs 2,084 buffers (release 1.1: 1,817) | closed |
@@ -130,7 +131,7 @@ Timing is sign-off's, on wires extracted from the final database.
 | Clock skew (own limit, 10% of the period) | 94.1 ps | register to register 54.7 ps at SS, 48.7 ps at FF; port registers within 19.9 ps of the mean at SS; hold repair 7,407 buffers (540.0 um2): register to register 3,471, scan 1,697, port inputs 155, macro inputs 2,084 | route-14, `make clock-report` | met |
 | Clock tree at sign-off: port registers within 5% of the period of the mean, clock-pin slew at TT | 47.05 ps, 60 ps | clocks passes, 16 of 16 items, both modes: worst port register 18.1 ps from the mean at SS, 0 of 241 over; worst clock-pin slew 44.6 ps at TT, 0 of 19,620 pins over (route-12: 62.8 ps on one pin) | route-14, sign-off | met |
 | Routing | no overflow, no DRC | global route without overflow, 1,182,642 um; detailed route 0 violations (46 minutes at twelve threads, peak 42.4 GB), 939,237 um, 1,335,324 vias; sign-off routing, drc and lvs pass on the final database and its GDS | route-14 | met |
-| Bench, coverage, mutants | sign-off bars | pass, 12 bench runs; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes) | route-14, source checks | met, survivors listed |
+| Bench, coverage, mutants | sign-off bars | pass, 12 bench runs; lines 99.7%, branches 99.1%; 3 mutant survivors: one proved equivalent where it is read, two not equivalent at their module and caught only by unit tests (runs/source_checks.rst, `make mutant-proofs` passes); the same with the new `twice` | route-14, source checks; source checks with the new `twice` | met, survivors listed |
 | Netlist checks | structure, equiv, rtl, crossings, gatesim | structure, equiv (19,620 of 19,620 registers proved against the synthesis netlist), crossings and gatesim pass on the final netlist; rtl's registers item fails and is pending (tool), with `make rtl-inputs` standing in (see State) | route-14 | open (tool) |
 | Cells | about 50,000 (estimate) | 115,111 at synthesis, 120,369 placed without taps and fill | route-14 | see Outline and RTL |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built from the final database and committed (0e37c52); sign-off's rebuilt check passes; the integration check passes and fails as required on its broken views (doc/integration.rst) | route-14, `make views integration-check` | met |
